@@ -1,0 +1,211 @@
+Catamarca-WGA design review
+===========================
+
+The plan was reviewed against the requirements before any design work. Each
+finding is a fault shown by a concrete case worked through the plan, and its
+fix is part of *Catamarca-WGA plan* and *Catamarca-WGA ports and registers*.
+Findings O1 and O2 concern ordinary operation, L1 to L7 limits, errors and
+mode changes, and B1 to B6 budgets. R1 to R3 come from a second reading of
+the plan.
+
+A row stays open until the test or run named in it passes. You close it by
+entering that run in the status column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 26 23 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - O1
+     - The label came in beat 1 and was compared after regeneration against
+       one common label register. A bubble after beat 0 let lane 0 round g
+       before its label arrived, and at full rate a record met the next
+       record's label and a chunk's final record the next chunk's
+       SLICE_BASE.
+     - serious
+     - lse, label and flags move to beat 0. The 12 match bits are computed
+       once per record at beat 0 against its own chunk's SLICE_BASE and
+       travel with each logit.
+     - bubbles run (1, 8, 12 and 20 cycles after beat 0), labels run
+       (labels through all 12 rows back to back, the final label on each
+       lane), workload run (back-to-back chunks of different SLICE_BASE),
+       all bit-exact against the model
+     - open
+   * - O2
+     - With one boundary register more on g, h and control than on the
+       drain, the drain and the token were a cycle out of step at each tile,
+       tile column 3 took its neighbour's words at the wrong positions, and
+       each row emitted three wrong words.
+     - minor
+     - Exactly one drain_in register stands ahead of the shadow chain, and
+       the drain path has as many registers per tile as the token control.
+     - workload run, all 64 words of each row checked by position
+     - open
+   * - L1
+     - A read was performed, then a three-cycle core reset cleared the
+       acknowledge, and the core performed the read again and changed
+       reg_rdata just before the host sampled it.
+     - serious
+     - The handshake on both sides is reset by cfg_rst_n alone, no access
+       starts during a core reset, and reg_rdata is a cfg_clk register
+       loaded when the synchronized acknowledge rises.
+     - resets run (a minimum core reset in each core cycle from reg_req
+       rising to reg_ack falling, random hold times, the bus changed right
+       after reg_ack), regport run (each access performed once, reg_rdata
+       stable while reg_ack is high)
+     - open
+   * - L2
+     - stream_ready was still 1 in the cycle the logic entered reset, so a
+       beat was taken and lost. The next beat 3 was then taken as beat 0,
+       and every later record was misread.
+     - serious
+     - The first level of the reset tree clears ready and the last releases
+       it. Bit 191 marks beat 0, and the unpacker drops beats up to a marked
+       one and counts framing errors.
+     - resets run (a minimum core reset with stream_valid high at each beat
+       position, no transfer accepted in reset, later slices match the
+       model), framing run
+     - open
+   * - L3
+     - After a reset a chunk with first = 0 added into unreset
+       accumulators, and a record without first after a last added into the
+       finished chunk's totals.
+     - serious
+     - The sequencer decides chunk starts itself. The first flag is only
+       compared, and a mismatch is counted in STATUS.
+     - flags run in four states (first = 0 after a reset, first = 0 after a
+       last, first without a previous last), no X on drain_data, slices,
+       STATUS and CHUNKS against the model
+     - open
+   * - L4
+     - A registered scan_en shifted the tiles one edge after the top and
+       kept their clock gates shut on the first shift edge. A lockup latch
+       reached scan_out about 75 ps after a 50% budget.
+     - serious
+     - scan_en is buffered and never registered. A tile's scan_out is a
+       half-cycle path, and the top re-registers each row chain on a rising
+       edge.
+     - scan shift simulation through all 16 chains (lengths, first bit
+       moves on the first shift edge), sign-off timing in ``shift``
+     - open
+   * - L5
+     - One reset synchronizer fed about 100 flops at the top, and one tile
+       register fed 28 valid bits, against the limit of 24 loads.
+     - serious
+     - A registered reset tree of equal depth with at most 24 loads a
+       register, passed east through each tile with the token control, and
+       minimum reset lengths that cover it.
+     - fan-out report after routing, resets run (minimum lengths from a
+       random start state, alone and together)
+     - open
+   * - L6
+     - SLICE_BASE changed under records still in regeneration. This is
+       O1's chunk-boundary case.
+     - minor
+     - as O1
+     - as O1
+     - open
+   * - L7
+     - Holding scan_en at 1 in the flow's constraints stops the timer at
+       every clock gate, so about 12,300 gated flops get no shift hold
+       repair.
+     - minor
+     - The flow's constraints leave scan_en free, and the sign-off modes
+       set it by case analysis.
+     - sign-off hold in ``shift`` at FF
+     - open
+   * - B1
+     - The plan gave 575 ps of logic a stage. LVT scan flops at SS with
+       25 ps uncertainty and 5% OCV leave 546 ps, 520 ps behind a clock gate
+       and 509 ps with RVT flops.
+     - serious
+     - Synthesis targets 500 ps of logic a stage, with LVT named first.
+     - stage-delay table and sign-off timing at SS with scan flops and clock
+       gates in (no stage over 500 ps, setup slack not negative), SLVT
+       share at most 25%
+     - open
+   * - B2
+     - Cutting the adder one stage per function gave about 555 ps for
+       alignment and 265 ps for the add, 290 ps apart against 143 ps
+       allowed.
+     - serious
+     - Every arithmetic stage lies between about 360 and 500 ps, cut by
+       delay. Rounding computes the next exponent difference, and the add
+       stage starts the leading-zero anticipation.
+     - stage-delay table at the first synthesis and after routing (spread
+       at most 143 ps), workload run (each accumulator updated every fourth
+       cycle)
+     - open
+   * - B3
+     - scan_en timed at 714 ps reached the farthest tile's clock gates at
+       about 700 ps against 689 ps available, and scan_out failed as in L4.
+     - serious
+     - scan_en is 0 by case analysis in ``func``, the scan paths are false
+       there with that reason, and the scan budgets bind in ``shift``.
+     - sign-off timing in both modes at SS and FF (no scan endpoint timed in
+       ``func``, setup and hold met in ``shift``)
+     - open
+   * - B4
+     - At FF a boundary path had about 20 ps of hold slack before skew. The
+       120 ps target across the hierarchy allowed 60 ps between adjacent
+       tiles, which left about -40 ps on some 170 boundary bits.
+       Views written with a clock driving cell read hold 23 ps too
+       optimistic.
+     - serious
+     - Adjacent tiles' boundary registers within 40 ps, tile inputs with a
+       minimum delay of -40 ps, and each corner's view written in its own
+       session without a clock driving cell.
+     - flat timing script at SS and FF (hold on the 9 tile-to-tile and 6
+       strip-to-tile boundaries, adjacent-tile skew)
+     - open
+   * - B5
+     - A 19 um control strip held 3,200 um\ :sup:`2` of cells at 72%, and
+       the two strips measured together read 56%.
+     - minor
+     - The control strip is about 21 um wide, the drain strip about 3 um,
+       and top utilization is measured over the control strip.
+     - floorplan check script (utilization of each strip, placed)
+     - open
+   * - B6
+     - M7 is vertical in the kit, so the top's west-to-east nets could not
+       run on it.
+     - minor
+     - Those nets run in the row channels on M4 and M6, and M7 carries the
+       north-south spines.
+     - global route of the top with the tiles blocking M1 to M6 (no
+       overflow), floorplan check script (layers)
+     - open
+   * - R1
+     - The effect of a core reset on SLICE_BASE was undefined. Reset to 0,
+       it made a slice's labels match no row, so 1.0 was never subtracted
+       and later slices were silently wrong, and a write acknowledged across
+       a short core reset was lost.
+     - serious
+     - SLICE_BASE has no reset and keeps its value through either reset. It
+       must be written before the first chunk after power-up.
+     - resets run (SLICE_BASE kept across a core reset and a cfg reset,
+       slices after the reset match the model)
+     - open
+   * - R2
+     - A record cut by a framing error left the chunk boundary undefined
+       between unpacker and sequencer, so one slice could mix two chunks.
+     - serious
+     - A cut record issues no token, the open chunk is abandoned without a
+       drain, and the next complete record starts a new chunk. The
+       unpacker decides this once and sends it with the record and its
+       SLICE_BASE.
+     - framing run
+     - open
+   * - R3
+     - A STATUS write-1-to-clear repeated after a cfg reset could erase an
+       error that had arisen in between.
+     - serious
+     - STATUS holds read-only wrapping error counts. No register has a side
+       effect, so a repeated access changes nothing.
+     - regport run, resets run
+     - open
