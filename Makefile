@@ -1,0 +1,108 @@
+# Catamarca-WGA build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS := 4
+BUILD := build
+TILE := $(BUILD)/wga_tile
+TOP := $(BUILD)/wga_top
+
+# ASAP7 platform
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+asap7_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+export SS_LIB_FILES := $(foreach vt,LVT SLVT RVT,$(call asap7_libs,$(vt),SS))
+export FF_LIB_FILES := $(foreach vt,LVT SLVT RVT,$(call asap7_libs,$(vt),FF))
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The platform bars the smallest cells, whose pins crowd the router. Layout
+# adds no plain flop, latch or clock gate, no RVT cell and no SLVT register.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
+export DONT_USE_CELLS := $(PLATFORM_DONT_USE) *_ASAP7_75t_R DFF* DHL* DLL* ICG* SDF*_SL
+export NUM_CORES := $(THREADS)
+export MIN_ROUTING_LAYER := M2
+export MIN_CLK_ROUTING_LAYER := M4
+export MAX_ROUTING_LAYER := M6
+
+# sources
+TILE_RTL := $(addprefix rtl/,wga_pkg.sv wga_clock_gate.sv wga_csa_tree.sv wga_bf16_mul.sv \
+  wga_fp32_prepare.sv wga_fp32_align.sv wga_fp32_add.sv wga_fp32_normalize.sv wga_fp32_round.sv \
+  wga_lane.sv wga_tile.sv)
+TOP_RTL := rtl/wga_pkg.sv $(filter-out rtl/wga_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TILE_SDC := constraints/wga_tile.flow.sdc
+TILE_SDC_FILES := $(TILE_SDC) constraints/wga_tile.ports.sdc
+TOP_SDC := constraints/wga_top.flow.sdc
+TOP_SDC_FILES := $(TOP_SDC) constraints/wga_top.clocks.sdc constraints/wga_top.budgets.sdc
+LAYOUT_TCL := $(wildcard flow/common/*.tcl)
+FLOORPLAN_TCL := $(addprefix flow/common/,libraries.tcl settings.tcl scan.tcl)
+
+include tools/tools.mk
+
+STAMP_SETTINGS = $(tool_versions) $(THREADS) $(SS_LIB_FILES) $(FF_LIB_FILES) $(DONT_USE_CELLS) \
+  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+# Run a step quietly: its log goes to a file, and one line tells the result.
+# $(call run,NAME,LOG,COMMAND)
+run = mkdir -p $(dir $(2)); start=$$(date +%s); \
+  if ! ( $(3) ) > $(2) 2>&1; then echo "$(1): FAILED, see $(2)"; tail -n 20 $(2); exit 1; fi; \
+  echo "$(1): done in $$(( $$(date +%s) - start )) s, log $(2)"
+
+.PHONY: all lint synth-tile synth-top place-tile early-tile ci FORCE
+all: place-tile synth-top
+
+lint:
+	@$(call run,lint-tile,$(BUILD)/lint/wga_tile.log,$(call rtl_lint,wga_tile,$(TILE_RTL)))
+	@$(call run,lint-top,$(BUILD)/lint/wga_top.log,$(call rtl_lint,wga_top,$(TOP_RTL)))
+
+# tile
+synth-tile: $(TILE)/1_synth.v
+place-tile: $(TILE)/3_place.def
+
+$(TILE)/1_synth.stamp: FORCE
+	@flow/stamp.sh $@ "$(STAMP_SETTINGS)" $(TILE_RTL) $(TILE_SDC_FILES) tools/synth.tcl flow/wga_tile/stages.tcl
+
+$(TILE)/1_synth.v: $(TILE)/1_synth.stamp
+	@$(call run,synth-tile,$(TILE)/logs/1_synth.log,\
+	  $(call synthesize,wga_tile,$(TILE_RTL),$(TILE_SDC),,$(TILE),flow/wga_tile/stages.tcl))
+
+$(TILE)/2_floorplan.stamp: $(TILE)/1_synth.v FORCE
+	@flow/stamp.sh $@ "$(STAMP_SETTINGS)" $< flow/wga_tile/floorplan.tcl $(FLOORPLAN_TCL) $(TILE_SDC_FILES)
+
+$(TILE)/2_floorplan.odb $(TILE)/2_floorplan.def &: $(TILE)/2_floorplan.stamp
+	@$(call run,floorplan-tile,$(TILE)/logs/2_floorplan.log,\
+	  $(TILE_ENV) $(call layout,flow/wga_tile/floorplan.tcl))
+
+$(TILE)/3_place.stamp: $(TILE)/2_floorplan.odb FORCE
+	@flow/stamp.sh $@ "$(STAMP_SETTINGS)" $< flow/wga_tile/place.tcl flow/wga_tile/stages.tcl \
+	  $(LAYOUT_TCL) $(TILE_SDC_FILES)
+
+$(TILE)/3_place.odb $(TILE)/3_place.def &: $(TILE)/3_place.stamp
+	@$(call run,place-tile,$(TILE)/logs/3_place.log,\
+	  $(TILE_ENV) $(call layout,flow/wga_tile/place.tcl))
+
+TILE_ENV := DESIGN_NAME=wga_tile RESULTS_DIR=$(TILE) REPORTS_DIR=$(TILE)/reports SDC_FILE=$(TILE_SDC)
+
+early-tile: $(TILE)/3_place.def
+	@$(call run,early-tile,$(TILE)/logs/early.log,signoff run signoff/wga_tile.toml --early $<)
+
+# top
+synth-top: $(TOP)/1_synth.v
+
+$(TOP)/1_synth.stamp: FORCE
+	@flow/stamp.sh $@ "$(STAMP_SETTINGS)" $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.stamp
+	@$(call run,synth-top,$(TOP)/logs/1_synth.log,\
+	  $(call synthesize,wga_top,$(TOP_RTL),$(TOP_SDC),wga_tile,$(TOP)))
+
+-include flow/wga_top/top.mk
+
+ci: lint early-tile

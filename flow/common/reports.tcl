@@ -1,0 +1,65 @@
+# Stage reports
+
+# Write the timing, stage, cell and area reports of a saved stage, and print
+# its main figures on one line.
+proc report_stage {name stage_groups} {
+  set folder $::env(REPORTS_DIR)
+  file mkdir $folder
+
+  # timing at the slow corner
+  report_checks -path_delay max -corner ss -group_path_count 20 -format end > $folder/${name}_ends.rpt
+  report_checks -path_delay max -corner ss -group_path_count 5 -digits 1 \
+    -fields {slew capacitance fanout} > $folder/${name}_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/${name}_limits.rpt
+  check_setup -verbose > $folder/${name}_check.rpt
+  set wns [worst_slack -max -corner ss]
+  set tns [total_negative_slack -max -corner ss]
+
+  # worst path of each stage
+  set table [open $folder/${name}_stages.rpt w]
+  puts $table [format "%-12s %9s %9s  %s" stage arrival slack "start -> end"]
+  foreach {stage pattern} $stage_groups {
+    set ends [get_pins -hierarchical $pattern/D]
+    set path [lindex [find_timing_paths -to $ends -path_delay max -corner ss] 0]
+    puts $table [format "%-12s %9.1f %9.1f  %s -> %s" $stage \
+      [get_property $path arrival] [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $table
+  foreach {stage pattern} $stage_groups {
+    report_checks -to [get_pins -hierarchical $pattern/D] -path_delay max -corner ss -digits 1 \
+      >> $folder/${name}_stage_paths.rpt
+  }
+
+  # cells by threshold voltage, and utilization
+  set block [ord::get_db_block]
+  set counts {}
+  set area 0.0
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set vt other
+    if {![string match *TAP* [$master getType]] && ![$master isEndCap]} {
+      regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> vt
+    }
+    dict incr counts $vt
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set total [expr {[llength [$block getInsts]] - ([dict exists $counts other] ? [dict get $counts other] : 0)}]
+  set dbu [$block getDbUnitsPerMicron]
+  set figures [open $folder/${name}_cells.rpt w]
+  foreach {vt label} {L LVT SL SLVT R RVT other taps} {
+    set count [expr {[dict exists $counts $vt] ? [dict get $counts $vt] : 0}]
+    puts $figures [format "%-8s %8d %6.1f%%" $label $count [expr {100.0 * $count / $total}]]
+  }
+  puts $figures [format "%-8s %8d  (without taps)" total $total]
+  puts $figures [format "area %.1f um2, core %.1f um2, utilization %.1f%%" [expr {$area / $dbu / $dbu}] \
+    [expr {double([$core area]) / $dbu / $dbu}] [expr {100.0 * $area / [$core area]}]]
+  close $figures
+  report_design_area
+
+  set slvt [expr {[dict exists $counts SL] ? [dict get $counts SL] : 0}]
+  puts [format "%s: WNS %.1f ps, TNS %.1f ps at ss, %d cells, SLVT %.1f%%, utilization %.1f%%" $name \
+    $wns $tns $total [expr {100.0 * $slvt / $total}] \
+    [expr {100.0 * $area / [$core area]}]]
+}
