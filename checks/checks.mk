@@ -1,0 +1,98 @@
+# Project checks
+
+CHECKS := $(BUILD)/checks
+CHECK_STA := sta -no_init -no_splash -threads $(THREADS) -exit
+CHECK_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Inputs of each level. Point the layouts at the latest stage the flow
+# makes, and the netlists at the routed ones once they exist.
+CHECK_TILE_NETLIST ?= $(TILE)/1_synth.v
+CHECK_TOP_NETLIST ?= $(TOP)/1_synth.v
+CHECK_TILE_LAYOUT ?= $(TILE)/3_place.def
+CHECK_TOP_LAYOUT ?= $(TOP)/3_place.def
+TILE_ABSTRACT_LEF ?= $(TILE)/abstract/wga_tile.lef
+TILE_ABSTRACT_LIB ?= $(TILE)/abstract/wga_tile.ss.lib
+
+# stage delays, from netlists or from layouts with parasitics
+STAGE_TILE ?= $(CHECK_TILE_NETLIST)
+STAGE_TOP ?= $(CHECK_TOP_NETLIST)
+STAGE_TILE_SPEF ?=
+STAGE_TOP_SPEF ?=
+STAGE_SPREAD_LIMIT ?= 143
+STAGE_LOGIC_LIMIT ?= 500
+
+# Pick the timer for a design file: OpenROAD reads a layout, the plain
+# timer a netlist.
+check_tool = $(if $(filter %.def,$(1)),$(CHECK_OPENROAD),$(CHECK_STA))
+
+# Run one check, keep its log, and pass only on its own PASS line.
+# $(call run_check,NAME,COMMAND)
+run_check = mkdir -p $(CHECKS); \
+  ( $(2) ) 2>&1 | tee $(CHECKS)/$(1).log | { grep -v -e 'STA-1212' -e '^Warning 1212' -e '^\[INFO' || true; }; \
+  tail -n 1 $(CHECKS)/$(1).log | grep -q '^CHECK $(1) PASS$$'
+
+.PHONY: checks check-stage-delay check-fanout check-floorplan check-vt-share check-xprop \
+  check-fanout-tile check-fanout-top check-floorplan-tile check-floorplan-top \
+  check-vt-share-tile check-vt-share-top
+
+checks: check-stage-delay check-fanout check-floorplan check-vt-share check-xprop
+
+check-stage-delay: $(STAGE_TILE) $(STAGE_TOP)
+	@$(call run_check,stage_delay,\
+	  STAGE_TILE=$(STAGE_TILE) STAGE_TOP=$(STAGE_TOP) \
+	  STAGE_TILE_SPEF=$(STAGE_TILE_SPEF) STAGE_TOP_SPEF=$(STAGE_TOP_SPEF) \
+	  STAGE_TOP_MACRO_LEFS=$(TILE_ABSTRACT_LEF) STAGE_TOP_MACRO_LIBS=$(TILE_ABSTRACT_LIB) \
+	  STAGE_SPREAD_LIMIT=$(STAGE_SPREAD_LIMIT) STAGE_LOGIC_LIMIT=$(STAGE_LOGIC_LIMIT) \
+	  $(CHECK_STA) checks/stage_delay.tcl)
+
+# Fan-out reads netlists, the top's with the tile's inside it, so that the
+# loads behind each tile pin are counted.
+FANOUT_LIMIT ?= 24
+check-fanout: check-fanout-tile check-fanout-top
+
+check-fanout-tile: $(CHECK_TILE_NETLIST)
+	@$(call run_check,fanout_wga_tile,\
+	  FANOUT_LEVEL=wga_tile FANOUT_DESIGN=$< FANOUT_LIMIT=$(FANOUT_LIMIT) \
+	  $(call check_tool,$<) checks/fanout.tcl)
+
+check-fanout-top: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
+	@$(call run_check,fanout_wga_top,\
+	  FANOUT_LEVEL=wga_top FANOUT_DESIGN=$< FANOUT_NETLISTS=$(CHECK_TILE_NETLIST) \
+	  FANOUT_LIMIT=$(FANOUT_LIMIT) $(CHECK_STA) checks/fanout.tcl)
+
+# floorplan, pins, layers, keep-outs and scan chains of the placed layouts
+FLOOR_HALO ?= 0.54
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+check-floorplan-tile: $(CHECK_TILE_LAYOUT)
+	@$(call run_check,floorplan_wga_tile,\
+	  FLOOR_LEVEL=wga_tile FLOOR_DEF=$< FLOOR_MAX_LAYER=$(MAX_ROUTING_LAYER) \
+	  $(CHECK_OPENROAD) checks/floorplan.tcl)
+
+check-floorplan-top: $(CHECK_TOP_LAYOUT) $(TILE_ABSTRACT_LEF)
+	@$(call run_check,floorplan_wga_top,\
+	  FLOOR_LEVEL=wga_top FLOOR_DEF=$< FLOOR_MACRO_LEFS=$(TILE_ABSTRACT_LEF) \
+	  FLOOR_MAX_LAYER=$(TOP_MAX_ROUTING_LAYER) FLOOR_HALO=$(FLOOR_HALO) \
+	  $(CHECK_OPENROAD) checks/floorplan.tcl)
+
+# SLVT share of each level's own cells
+VT_SLVT_LIMIT ?= 25
+check-vt-share: check-vt-share-tile check-vt-share-top
+
+check-vt-share-tile: $(CHECK_TILE_LAYOUT)
+	@$(call run_check,vt_share_wga_tile,\
+	  VT_LEVEL=wga_tile VT_DESIGN=$< VT_SLVT_LIMIT=$(VT_SLVT_LIMIT) \
+	  $(call check_tool,$<) checks/vt_share.tcl)
+
+check-vt-share-top: $(CHECK_TOP_LAYOUT) $(TILE_ABSTRACT_LEF)
+	@$(call run_check,vt_share_wga_top,\
+	  VT_LEVEL=wga_top VT_DESIGN=$< VT_MACRO_LEFS=$(TILE_ABSTRACT_LEF) VT_SLVT_LIMIT=$(VT_SLVT_LIMIT) \
+	  $(call check_tool,$<) checks/vt_share.tcl)
+
+# Four-state run of the top from both resets. XPROP_ARGS takes plusargs,
+# such as +unknown_input=core_rst_n to see the check fail.
+XPROP_FILES := $(TOP_RTL) tb/models/ICGx1_ASAP7_75t_R.sv checks/xprop/wga_xprop_tb.sv
+XPROP_ARGS ?=
+check-xprop: $(XPROP_FILES)
+	@$(if $(value SIM),,$(error check-xprop: SIM is not set in tools/tools.mk))
+	@$(call run_check,xprop,$(call SIM,wga_xprop_tb,$(XPROP_FILES),$(XPROP_ARGS)))
