@@ -56,7 +56,8 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-synthesize -effort high
+# Keep the inner stages, which guide eqcheck from the RTL to the netlist.
+synthesize -effort high -stages $out_dir/stages
 report_results
 write_netlist $out_dir/1_synth.v
 

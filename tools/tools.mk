@@ -18,3 +18,31 @@ layout = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(1)
 
 # Versions, for the stage stamps
 tool_versions := $(shell $(GATESYN) --version 2>/dev/null) $(shell $(LAYPNR) --version 2>/dev/null)
+
+# Equivalence of a netlist with the RTL: $(call equivalence,TOP,FILES,NETLIST,STAGES,FOLDER)
+# The reference and a copy of the netlist lose scan_out, and scan_en is held
+# at 0. eqcheck refuses paths through links and inputs in its working folder,
+# so it runs in the real folder with its inputs one folder below.
+EQCHECK := eqcheck
+equivalence_job = printf '%s\n' 'input_paths:' \
+  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+  'verilog_design1_top: $(1)' 'verilog_design2_top: $(1)' \
+  "liberty_files: [$(subst $(eq_space),$(eq_comma) ,$(patsubst %,'%',$(SS_LIB_FILES)))]" \
+  'mode: replace' 'golden_x: free' 'coarse_cells: true' 'clock: [core_clk]' 'constants: {scan_en: 0}' \
+  "hints: ['inputs/stages']" 'budget_wall_s: 1800' 'threads: $(THREADS)' \
+  'report_json: report.json' 'log_file: eqcheck.log'
+eq_comma := ,
+eq_space := $(eq_empty) $(eq_empty)
+equivalence = folder=$$(realpath -m $(5)); rm -rf $$folder; mkdir -p $$folder/inputs; \
+  $(GATESYN) ref --top $(1) $(addprefix --lib ,$(SS_LIB_FILES)) --remove-port scan_out \
+    --findings $$folder/inputs/findings.txt -o $$folder/inputs/reference.v $(2); \
+  perl -0pe 's/,\s*scan_out(?=\s*\);)//; s/^(\s*)output (\[[0-9:]+\] )?scan_out;/$$1wire $$2scan_out;/m' \
+    $(3) > $$folder/inputs/netlist.v; \
+  cp -r $(4) $$folder/inputs/stages; \
+  $(equivalence_job) > $$folder/job.yaml; \
+  cd $$folder && $(EQCHECK) --config job.yaml
+
+# Four-state simulation: $(call SIM,TOP,FILES,PLUSARGS)
+POPPY := poppy
+SIM = $(POPPY) sim --top $(1) --seed 1 $(2) $(3)
