@@ -55,8 +55,9 @@ run = mkdir -p $(dir $(2)); start=$$(date +%s); \
   if ! ( $(3) ) > $(2) 2>&1; then echo "$(1): FAILED, see $(2)"; tail -n 20 $(2); exit 1; fi; \
   echo "$(1): done in $$(( $$(date +%s) - start )) s, log $(2)"
 
-.PHONY: all lint synth-tile synth-top place-tile early-tile ci FORCE
-all: place-tile synth-top
+.PHONY: all lint synth-tile synth-top place-tile route-tile views-tile equiv-tile signoff-tile \
+  early-tile ci FORCE
+all: route-tile synth-top
 
 lint:
 	@$(call run,lint-tile,$(BUILD)/lint/wga_tile.log,$(call rtl_lint,wga_tile,$(TILE_RTL)))
@@ -88,7 +89,46 @@ $(TILE)/3_place.odb $(TILE)/3_place.def &: $(TILE)/3_place.stamp
 	@$(call run,place-tile,$(TILE)/logs/3_place.log,\
 	  $(TILE_ENV) $(call layout,flow/wga_tile/place.tcl))
 
+$(TILE)/4_cts.stamp: $(TILE)/3_place.odb FORCE
+	@flow/stamp.sh $@ "$(STAMP_SETTINGS)" $< flow/wga_tile/cts.tcl flow/wga_tile/stages.tcl \
+	  $(LAYOUT_TCL) $(TILE_SDC_FILES)
+
+$(TILE)/4_cts.odb $(TILE)/4_cts.def &: $(TILE)/4_cts.stamp
+	@$(call run,cts-tile,$(TILE)/logs/4_cts.log,\
+	  $(TILE_ENV) $(call layout,flow/wga_tile/cts.tcl))
+
+$(TILE)/5_route.stamp: $(TILE)/4_cts.odb FORCE
+	@flow/stamp.sh $@ "$(STAMP_SETTINGS)" $< flow/wga_tile/route.tcl flow/wga_tile/stages.tcl \
+	  $(LAYOUT_TCL) $(TILE_SDC_FILES)
+
+$(TILE)/5_route.odb $(TILE)/5_route.def &: $(TILE)/5_route.stamp
+	@$(call run,route-tile,$(TILE)/logs/5_route.log,\
+	  $(TILE_ENV) $(call layout,flow/wga_tile/route.tcl))
+
+# final checks, netlist, parasitics and GDS
+PYTHON_EXE ?= python3
+TILE_FINAL := $(addprefix $(TILE)/6_final.,odb def v gds spef sdc)
+
+$(TILE)/6_final.stamp: $(TILE)/5_route.odb FORCE
+	@flow/stamp.sh $@ "$(STAMP_SETTINGS) $(PYTHON_EXE)" $< flow/wga_tile/finish.tcl flow/wga_tile/stages.tcl \
+	  flow/common/merge_gds.py $(LAYOUT_TCL) $(TILE_SDC_FILES)
+
+$(TILE_FINAL) &: $(TILE)/6_final.stamp
+	@$(call run,finish-tile,$(TILE)/logs/6_final.log,\
+	  $(TILE_ENV) PYTHON_EXE=$(PYTHON_EXE) $(call layout,flow/wga_tile/finish.tcl))
+
+route-tile: $(TILE_FINAL)
+
 TILE_ENV := DESIGN_NAME=wga_tile RESULTS_DIR=$(TILE) REPORTS_DIR=$(TILE)/reports SDC_FILE=$(TILE_SDC)
+
+# Prove the final netlist, scan stitched, equal to the RTL.
+equiv-tile: $(TILE)/6_final.v $(TILE)/1_synth.v
+	@$(call run,equiv-tile,$(TILE)/logs/equiv.log,\
+	  $(call equivalence,wga_tile,$(TILE_RTL),$(TILE)/6_final.v,$(TILE)/stages,$(TILE)/equiv))
+
+# Sign off the routed tile. One whole run at a time fits this machine.
+signoff-tile: $(TILE)/1_synth.v $(TILE)/6_final.def $(TILE)/6_final.gds
+	@$(call run,signoff-tile,$(BUILD)/signoff/wga_tile.log,signoff run signoff/wga_tile.toml)
 
 early-tile: $(TILE)/3_place.def
 	@$(call run,early-tile,$(TILE)/logs/early.log,signoff run signoff/wga_tile.toml --early $<)
@@ -103,6 +143,12 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	@$(call run,synth-top,$(TOP)/logs/1_synth.log,\
 	  $(call synthesize,wga_top,$(TOP_RTL),$(TOP_SDC),wga_tile,$(TOP)))
 
+# The top reads the routed tile's views. ABSTRACT_STAGE=3_place gives
+# early views from the placed tile.
+ABSTRACT_STAGE ?= 6_final
 -include flow/wga_top/top.mk
 
-ci: lint early-tile
+views-tile: $(TILE_VIEWS)
+
+ci: lint early-tile route-tile equiv-tile
+include checks/checks.mk

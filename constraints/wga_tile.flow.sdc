@@ -7,12 +7,16 @@ set core_period 714
 # are written from this file and it would count into every arc.
 source [file join [file dirname [info script]] wga_tile.ports.sdc]
 
-# scan_en
-set_input_delay {*}$outside -max $port_budget [get_ports scan_en]
+# Give scan_en a quarter of the period. It only switches in shift mode, at
+# 10 ns, and its tree to every scan flop should not bind the lanes' repair.
+set_input_delay {*}$outside -max [expr {0.25 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min -40 [get_ports scan_en]
 
-# Budget the chains between tiles as half-cycle paths, as in shift mode.
+# Budget scan_out as the half-cycle path of shift mode. Give scan_in the
+# data ports' budget, since shift runs at 10 ns and only hold binds there.
+# Three quarters of this period as input delay leave no room for its hold
+# buffers.
 set_output_delay {*}$outside -max [expr {0.25 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-set_input_delay {*}$outside -max [expr {0.75 * $core_period}] [get_ports scan_in*]
+set_input_delay {*}$outside -max $port_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min -40 [get_ports scan_in*]

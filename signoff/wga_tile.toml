@@ -45,3 +45,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch, open in the low clock phase, so that scan_out holds through the east tile's shift edge"
+
+[[allow]]
+what = "constant_output"
+names = ["h_out[48]", "h_out[49]", "h_out[50]", "h_out[51]", "h_out[52]", "h_out[53]", "h_out[54]", "h_out[55]",
+  "h_out[56]", "h_out[57]", "h_out[58]", "h_out[59]", "h_out[60]", "h_out[61]", "h_out[62]", "h_out[63]"]
+reason = "the tile forwards h shifted down by one hidden value, so the top one leaves as zero"

@@ -16,9 +16,9 @@ sdc = ["constraints/wga_top.shift.sdc"]
 
 [[macro]]
 name = "wga_tile"
-lef = "build/wga_tile/wga_tile.lef"
+lef = "build/wga_tile/abstract/wga_tile.lef"
 gds = "build/wga_tile/6_final.gds"
-lib = { slow = "build/wga_tile/wga_tile_SS.lib", fast = "build/wga_tile/wga_tile_FF.lib" }
+lib = { slow = "build/wga_tile/abstract/wga_tile.ss.lib", fast = "build/wga_tile/abstract/wga_tile.ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

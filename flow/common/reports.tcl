@@ -15,6 +15,26 @@ proc report_stage {name stage_groups} {
   set wns [worst_slack -max -corner ss]
   set tns [total_negative_slack -max -corner ss]
 
+  # hold at both corners
+  report_checks -path_delay min -corner ff -group_path_count 20 -format end > $folder/${name}_hold_ends.rpt
+  report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $folder/${name}_hold_paths.rpt
+  set hold_ff [worst_slack -min -corner ff]
+  set hold_ss [worst_slack -min -corner ss]
+  set hold_tns [expr {[total_negative_slack -min -corner ff] + [total_negative_slack -min -corner ss]}]
+
+  # clock tree, once it is built
+  set clock_line ""
+  if {[get_property [lindex [all_clocks] 0] is_propagated]} {
+    set file [open $folder/${name}_clock.rpt w]
+    foreach corner {ss ff} {
+      with_output_to_variable latency {report_clock_latency -corner $corner -digits 1}
+      with_output_to_variable skew {report_clock_skew -corner $corner -digits 1}
+      puts $file "corner $corner\n$latency\n$skew"
+    }
+    close $file
+    set clock_line ", clock tree in $folder/${name}_clock.rpt"
+  }
+
   # worst path of each stage
   set table [open $folder/${name}_stages.rpt w]
   puts $table [format "%-12s %9s %9s  %s" stage arrival slack "start -> end"]
@@ -31,13 +51,16 @@ proc report_stage {name stage_groups} {
       >> $folder/${name}_stage_paths.rpt
   }
 
-  # cells by threshold voltage, and utilization
+  # cells by threshold voltage, and utilization without fill
   set block [ord::get_db_block]
   set counts {}
   set area 0.0
   set core [$block getCoreArea]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isFiller]} {
+      continue
+    }
     set vt other
     if {![string match *TAP* [$master getType]] && ![$master isEndCap]} {
       regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> vt
@@ -45,7 +68,12 @@ proc report_stage {name stage_groups} {
     dict incr counts $vt
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
-  set total [expr {[llength [$block getInsts]] - ([dict exists $counts other] ? [dict get $counts other] : 0)}]
+  set total 0
+  foreach vt {L SL R} {
+    if {[dict exists $counts $vt]} {
+      incr total [dict get $counts $vt]
+    }
+  }
   set dbu [$block getDbUnitsPerMicron]
   set figures [open $folder/${name}_cells.rpt w]
   foreach {vt label} {L LVT SL SLVT R RVT other taps} {
@@ -59,7 +87,7 @@ proc report_stage {name stage_groups} {
   report_design_area
 
   set slvt [expr {[dict exists $counts SL] ? [dict get $counts SL] : 0}]
-  puts [format "%s: WNS %.1f ps, TNS %.1f ps at ss, %d cells, SLVT %.1f%%, utilization %.1f%%" $name \
-    $wns $tns $total [expr {100.0 * $slvt / $total}] \
-    [expr {100.0 * $area / [$core area]}]]
+  puts [format "%s: WNS %.1f ps, TNS %.1f ps at ss, hold %.1f ps at ff, %.1f ps at ss, hold TNS %.1f ps, %d cells, SLVT %.1f%%, utilization %.1f%%%s" \
+    $name $wns $tns $hold_ff $hold_ss $hold_tns $total [expr {100.0 * $slvt / $total}] \
+    [expr {100.0 * $area / [$core area]}] $clock_line]
 }

@@ -39,14 +39,17 @@ foreach inst [$block getInsts] {
 }
 
 # Fill the core to 70% in whole rows and sites, with a margin of two rows
-# for the edge pins, and make the outline 1.5 times as tall as wide.
+# for the edge pins, and make the outline 1.5 times as tall as wide. Taps,
+# port buffers, the clock tree and hold buffers add about 10% to the cells
+# after placement, so the core is sized for the routed tile.
 set utilization 0.70
+set growth 0.10
 set aspect 1.5
 set site [[lindex [$db getLibs] 0] findSite asap7sc7p5t]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_margin [expr {2 * $row_height}]
-set core_area [expr {($cell_area + $scan_growth) / $utilization}]
+set core_area [expr {($cell_area + $scan_growth) * (1.0 + $growth) / $utilization}]
 set sites [expr {int(ceil(sqrt($core_area / $aspect) / $site_width))}]
 set die_width [expr {$sites * $site_width + 2 * $core_margin}]
 set rows [expr {int(ceil(($aspect * $die_width - 2 * $core_margin) / $row_height))}]

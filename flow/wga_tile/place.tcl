@@ -23,6 +23,10 @@ dict for {port length} $lengths {
   puts "place: chain from $port, $length flops"
 }
 
+# Buffer every port, so that no outside wire meets logic, the scan_out
+# latches and the drain valid input included.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
 # timing-driven placement and repair
 global_placement -incremental -timing_driven -density $density
 estimate_parasitics -placement
