@@ -31,7 +31,14 @@ unset_dont_use ICGx1_ASAP7_75t_R
 set period 714.0
 set logic_budget 546.0
 set logic_target 500.0
-set_layout_estimate -figures [list aim [expr {1.0 - ($logic_budget - $logic_target) / $period}]]
+set aim [expr {1.0 - ($logic_budget - $logic_target) / $period}]
+
+# Take a level's own aim where the Makefile gives one. The estimate reads
+# the top's wide carry-save trees 60 to 90 ps shorter than the timer does.
+if {[info exists ::env(SYNTH_AIM)] && $::env(SYNTH_AIM) ne ""} {
+  set aim $::env(SYNTH_AIM)
+}
+set_layout_estimate -figures [list aim $aim]
 
 # Give each constant output its own tie cell, so that scan stitching can
 # take the scan outputs over.

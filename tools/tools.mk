@@ -10,7 +10,7 @@ rtl_lint = $(GATESYN) lint --rules chip --top $(1) --ours tb/models/ICGx1_ASAP7_
 synthesize = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_BLACKBOX="$(4)" \
   SYNTH_OUT=$(5) SYNTH_REPORTS=$(5)/reports SYNTH_THREADS=$(THREADS) \
   SYNTH_LIBS="$(SS_LIB_FILES)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(SC_LEF)" \
-  SYNTH_DONT_USE="$(PLATFORM_DONT_USE)" SYNTH_STAGES=$(6) \
+  SYNTH_DONT_USE="$(PLATFORM_DONT_USE)" SYNTH_STAGES=$(6) SYNTH_AIM=$(SYNTH_AIM_$(1)) \
   $(GATESYN) tools/synth.tcl
 
 # Layout stage: $(call layout,SCRIPT)
