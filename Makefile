@@ -56,7 +56,7 @@ run = mkdir -p $(dir $(2)); start=$$(date +%s); \
   echo "$(1): done in $$(( $$(date +%s) - start )) s, log $(2)"
 
 .PHONY: all lint synth-tile synth-top place-tile route-tile views-tile equiv-tile signoff-tile \
-  early-tile ci FORCE
+  early-tile early-top model-test bench-tile bench-top ci FORCE
 all: route-tile synth-top
 
 lint:
@@ -136,8 +136,12 @@ early-tile: $(TILE)/3_place.def
 # top
 synth-top: $(TOP)/1_synth.v
 
+# Aim the top's synthesis below the tile's. At the common aim its
+# regeneration stages came out at 554 to 585 ps of clock-to-data delay.
+SYNTH_AIM_wga_top := 0.80
+
 $(TOP)/1_synth.stamp: FORCE
-	@flow/stamp.sh $@ "$(STAMP_SETTINGS)" $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl
+	@flow/stamp.sh $@ "$(STAMP_SETTINGS) $(SYNTH_AIM_wga_top)" $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	@$(call run,synth-top,$(TOP)/logs/1_synth.log,\
@@ -150,5 +154,24 @@ ABSTRACT_STAGE ?= 6_final
 
 views-tile: $(TILE_VIEWS)
 
-ci: lint early-tile route-tile equiv-tile
+early-top: $(TOP)/3_place.def $(TILE_VIEWS)
+	@$(call run,early-top,$(TOP)/logs/early.log,signoff run signoff/wga_top.toml --early $<)
+
+# model and its cases
+model-test:
+	@$(call run,model-test,$(BUILD)/model/test.log,\
+	  python3 -m pytest -q -p no:cacheprovider tests/test_model.py && python3 model/gen_cases.py --check)
+
+# testbench on the RTL, each level in its own sign-off folder
+BENCH_CHECKS := lock,design,bench
+bench-tile:
+	@$(call run,bench-tile,$(BUILD)/signoff/wga_tile.bench.log,\
+	  signoff run signoff/wga_tile.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/wga_tile.bench)
+bench-top:
+	@$(call run,bench-top,$(BUILD)/signoff/wga_top.bench.log,\
+	  signoff run signoff/wga_top.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/wga_top.bench)
+
+# the README's test command
+ci:
+	@tests/run_ci.sh
 include checks/checks.mk

@@ -14,6 +14,7 @@
     "rtl/wga_fp32_round.sv",
     "rtl/wga_lane.sv",
     "rtl/wga_regen.sv",
+    "rtl/wga_reg_port.sv",
     "rtl/wga_reset_sync.sv",
     "rtl/wga_reset_tree.sv",
     "rtl/wga_sequencer.sv",

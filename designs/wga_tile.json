@@ -32,6 +32,7 @@
       "rtl/wga_drain_align.sv",
       "rtl/wga_fixed_point.sv",
       "rtl/wga_regen.sv",
+      "rtl/wga_reg_port.sv",
       "rtl/wga_reset_sync.sv",
       "rtl/wga_reset_tree.sv",
       "rtl/wga_sequencer.sv",
