@@ -33,6 +33,19 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
+# Find the top hidden value that each tile forwards
+set forwarded_zero {}
+foreach pin [get_pins -quiet u_tile_r*_c*/h_out*] {
+  if {[regexp {\[(\d+)\]$} [get_full_name $pin] -> bit] && $bit >= 48} {
+    lappend forwarded_zero $pin
+  }
+}
+
+# Hold those outputs at 0, as the tile drives them. They have no arc in the
+# tile's timing view, so the east tile's inputs would otherwise stand
+# unconstrained.
+set_case_analysis 0 $forwarded_zero
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]

@@ -46,6 +46,36 @@ set scan_twins {
 set swapped [swap_scan_flops $scan_twins scan_en]
 puts "floorplan: $swapped flops swapped to scan flops"
 
+# Re-register each tile-row chain on a rising edge before its scan_out. The
+# east tile's chain leaves a lockup latch on the falling edge, which a port
+# budget of half a period cannot take. D and SI both follow the chain, so
+# the flop shifts in either mode.
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set enable_net [[$block findBTerm scan_en] getNet]
+set retime_master [$db findMaster SDFHx1_ASAP7_75t_L]
+for {set chain 0} {$chain < 12} {incr chain} {
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set tile_pin ""
+  foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
+      set tile_pin $iterm
+    }
+  }
+  if {$tile_pin eq ""} {
+    error "floorplan: scan_out\[$chain\] is not driven by a tile"
+  }
+  set chain_net [odb::dbNet_create $block "scan_retime_in_$chain"]
+  $tile_pin disconnect
+  $tile_pin connect $chain_net
+  set flop [odb::dbInst_create $block $retime_master "scan_retime_$chain"]
+  [$flop findITerm D] connect $chain_net
+  [$flop findITerm SI] connect $chain_net
+  [$flop findITerm CLK] connect $core_clock_net
+  [$flop findITerm SE] connect $enable_net
+  [$flop findITerm QN] connect $port_net
+}
+puts "floorplan: 12 tile-row chains re-registered before scan_out\[11:0\]"
+
 # Query the tile outline and the site
 set tile_master [$db findMaster wga_tile]
 set tile_width [$tile_master getWidth]
@@ -73,9 +103,10 @@ set halo [to_dbu 0.54]
 set drain_width_planned [to_dbu 3.0]
 set control_density 0.66
 
-# Allow for the buffers and sizing that timing-driven placement adds, as
-# measured on this design, so that the placed strip meets its density.
-set repair_growth 0.12
+# Allow for what placement, the clock tree, hold repair and repair on the
+# global routes add to the cells, 16% as measured on this design through
+# routing, so that the routed strip meets its density.
+set repair_growth 0.20
 
 # Assign each cell by its module: a regeneration pipeline's to its own fence,
 # the drain aligner's to the drain strip, the rest to the control strip. The

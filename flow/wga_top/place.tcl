@@ -6,32 +6,12 @@ read_liberty -corner ss $::env(TILE_SS_LIB)
 read_liberty -corner ff $::env(TILE_FF_LIB)
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
 source $flow_dir/common/settings.tcl
+source $flow_dir/wga_top/fences.tcl
 
 set block [ord::get_db_block]
 
-# Add cells that repair made to the fence they were put in, since new cells join no group
-proc join_fences {} {
-  set joined 0
-  foreach inst [$::block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    foreach region [$::block getRegions] {
-      foreach box [$region getBoundaries] {
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          [lindex [$region getGroups] 0] addInst $inst
-          incr joined
-          break
-        }
-      }
-    }
-  }
-  puts "place: $joined new cells joined their fences"
-}
-
-# Spread the cells to the control strip's density with room for what
-# timing-driven placement adds, weighting late nets and sizing on the way
+# Spread the cells to the control strip's density, with room for what
+# timing-driven placement and repair add
 set fence_area 0.0
 set cell_area 0.0
 foreach region [$block getRegions] {
@@ -48,14 +28,29 @@ foreach region [$block getRegions] {
 }
 set density [expr {min(0.9, $cell_area / $fence_area + 0.10)}]
 puts [format "place: control strip at %.1f%% before placement, density %.2f" [expr {100 * $cell_area / $fence_area}] $density]
-global_placement -timing_driven -density $density
 
-# Repair slew, capacitance and fanout
+# Place once for wire length, then stitch the top's own chains by location
+global_placement -density $density
+source $flow_dir/wga_top/scan.tcl
+set lengths [stitch_top_chains {{scan_in[12] scan_out[12]} {scan_in[13] scan_out[13]} {scan_in[14] scan_out[14]}} \
+  {scan_in[15] scan_out[15]}]
+dict for {port length} $lengths {
+  puts "place: chain from $port, $length flops"
+}
+
+# Buffer every port, so that no outside wire meets logic
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+join_fences place
+
+# Place again, weighting late nets and sizing on the way
+global_placement -incremental -timing_driven -density $density
+
+# Repair slew, capacitance and fanout, which gives scan_en its buffer tree
 estimate_parasitics -placement
 repair_design
 
 # Legalize
-join_fences
+join_fences place
 detailed_placement
 optimize_mirroring
 check_placement -verbose

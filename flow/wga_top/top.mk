@@ -2,13 +2,13 @@
 
 OPENROAD ?= openroad
 
-# tile abstract, from the placed tile until a routed one exists
-ABSTRACT_STAGE ?= 3_place
+# tile abstract, from the stage that ABSTRACT_STAGE names
 ABSTRACT := $(TILE)/abstract
-TILE_VIEWS := $(ABSTRACT)/wga_tile.lef $(ABSTRACT)/wga_tile.ss.lib $(ABSTRACT)/wga_tile.ff.lib
+TILE_VIEWS := $(ABSTRACT)/wga_tile.lef $(ABSTRACT)/wga_tile.ss.lib $(ABSTRACT)/wga_tile.ff.lib \
+  $(ABSTRACT)/wga_tile.tt.lib
 ABSTRACT_ENV = $(TILE_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_DIR=$(ABSTRACT)
 
-.PHONY: abstract-tile place-top
+.PHONY: abstract-tile place-top route-top signoff-top
 abstract-tile: $(TILE_VIEWS)
 
 $(ABSTRACT)/abstract.stamp: $(TILE)/$(ABSTRACT_STAGE).odb FORCE
@@ -23,6 +23,12 @@ $(ABSTRACT)/wga_tile.ff.lib: $(ABSTRACT)/abstract.stamp
 	@$(call run,abstract-tile-ff,$(TILE)/logs/abstract_ff.log,\
 	  $(ABSTRACT_ENV) ABSTRACT_CORNER=ff $(call layout,flow/wga_tile/abstract.tcl))
 
+# The typical view serves sign-off's power and clock slew at that corner.
+$(ABSTRACT)/wga_tile.tt.lib: $(ABSTRACT)/abstract.stamp
+	@$(call run,abstract-tile-tt,$(TILE)/logs/abstract_tt.log,\
+	  $(ABSTRACT_ENV) ABSTRACT_CORNER=tt TT_LIB_FILES="$(foreach vt,LVT SLVT RVT,$(call asap7_libs,$(vt),TT))" \
+	  $(call layout,flow/wga_tile/abstract.tcl))
+
 # top stages, routed on M2 to M7
 TOP_MAX_ROUTING_LAYER := M7
 TOP_ENV := DESIGN_NAME=wga_top RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=$(TOP_SDC) \
@@ -30,7 +36,7 @@ TOP_ENV := DESIGN_NAME=wga_top RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC
   TILE_SS_LIB=$(ABSTRACT)/wga_tile.ss.lib TILE_FF_LIB=$(ABSTRACT)/wga_tile.ff.lib
 TOP_FLOORPLAN_TCL := $(addprefix flow/wga_top/,floorplan.tcl pins.tcl pdn.tcl) \
   $(addprefix flow/common/,libraries.tcl scan.tcl)
-TOP_PLACE_TCL := $(addprefix flow/wga_top/,place.tcl stages.tcl) $(LAYOUT_TCL)
+TOP_PLACE_TCL := $(addprefix flow/wga_top/,place.tcl scan.tcl fences.tcl stages.tcl) $(LAYOUT_TCL)
 
 place-top: $(TOP)/3_place.def $(TOP)/place.png
 
@@ -49,9 +55,52 @@ $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.stamp
 	@$(call run,place-top,$(TOP)/logs/3_place.log,\
 	  $(TOP_ENV) $(call layout,flow/wga_top/place.tcl))
 
-# layout picture
+# clock tree, routing and final views
+TOP_CLOCK_TCL := $(addprefix flow/wga_top/,clocks.tcl fences.tcl stages.tcl) $(LAYOUT_TCL)
+TOP_FINAL := $(addprefix $(TOP)/6_final.,odb def v gds spef sdc)
+
+$(TOP)/4_cts.stamp: $(TOP)/3_place.odb FORCE
+	@flow/stamp.sh $@ "$(STAMP_SETTINGS) $(TOP_MAX_ROUTING_LAYER)" $< $(TILE_VIEWS) flow/wga_top/cts.tcl \
+	  $(TOP_CLOCK_TCL) $(TOP_SDC_FILES)
+
+$(TOP)/4_cts.odb $(TOP)/4_cts.def &: $(TOP)/4_cts.stamp
+	@$(call run,cts-top,$(TOP)/logs/4_cts.log,\
+	  $(TOP_ENV) $(call layout,flow/wga_top/cts.tcl))
+
+$(TOP)/5_route.stamp: $(TOP)/4_cts.odb FORCE
+	@flow/stamp.sh $@ "$(STAMP_SETTINGS) $(TOP_MAX_ROUTING_LAYER)" $< $(TILE_VIEWS) flow/wga_top/route.tcl \
+	  $(TOP_CLOCK_TCL) $(TOP_SDC_FILES)
+
+$(TOP)/5_route.odb $(TOP)/5_route.def &: $(TOP)/5_route.stamp
+	@$(call run,route-top,$(TOP)/logs/5_route.log,\
+	  $(TOP_ENV) $(call layout,flow/wga_top/route.tcl))
+
+$(TOP)/6_final.stamp: $(TOP)/5_route.odb $(TILE)/6_final.gds FORCE
+	@flow/stamp.sh $@ "$(STAMP_SETTINGS) $(TOP_MAX_ROUTING_LAYER) $(PYTHON_EXE)" $< $(TILE)/6_final.gds \
+	  $(TILE_VIEWS) flow/wga_top/finish.tcl flow/common/merge_gds.py $(TOP_CLOCK_TCL) $(TOP_SDC_FILES)
+
+$(TOP_FINAL) &: $(TOP)/6_final.stamp
+	@$(call run,finish-top,$(TOP)/logs/6_final.log,\
+	  $(TOP_ENV) TILE_GDS=$(TILE)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(call layout,flow/wga_top/finish.tcl))
+
+route-top: $(TOP_FINAL) $(TOP)/final.png
+
+# Sign off the routed top. Only one whole sign-off fits the machine at a
+# time, so wait for any other to end first.
+signoff-top: $(TOP)/1_synth.v $(TOP_FINAL) $(TILE)/6_final.gds $(TILE_VIEWS)
+	@while pgrep -f '/opt/[s]ignoff run' > /dev/null; do \
+	  echo "signoff-top: waiting for another sign-off to end"; sleep 60; done
+	@$(call run,signoff-top,$(BUILD)/signoff/wga_top.log,signoff run -j $(THREADS) signoff/wga_top.toml)
+
+# layout pictures
 $(TOP)/place.png: $(TOP)/3_place.def flow/wga_top/image.tcl $(TILE_VIEWS)
 	@$(call run,image-top,$(TOP)/logs/place_image.log,\
+	  QT_QPA_PLATFORM=offscreen TILE_LEF=$(ABSTRACT)/wga_tile.lef \
+	  IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) \
+	  $(OPENROAD) -no_init -exit flow/wga_top/image.tcl)
+
+$(TOP)/final.png: $(TOP)/6_final.def flow/wga_top/image.tcl $(TILE_VIEWS)
+	@$(call run,image-final-top,$(TOP)/logs/final_image.log,\
 	  QT_QPA_PLATFORM=offscreen TILE_LEF=$(ABSTRACT)/wga_tile.lef \
 	  IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) \
 	  $(OPENROAD) -no_init -exit flow/wga_top/image.tcl)
