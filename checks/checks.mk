@@ -6,20 +6,22 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # Inputs of each level. Point the layouts at the latest stage the flow
 # makes, and the netlists at the routed ones once they exist.
-CHECK_TILE_NETLIST ?= $(TILE)/1_synth.v
-CHECK_TOP_NETLIST ?= $(TOP)/1_synth.v
-CHECK_TILE_LAYOUT ?= $(TILE)/3_place.def
-CHECK_TOP_LAYOUT ?= $(TOP)/3_place.def
+CHECK_TILE_NETLIST ?= $(TILE)/6_final.v
+CHECK_TOP_NETLIST ?= $(TOP)/6_final.v
+CHECK_TILE_LAYOUT ?= $(TILE)/4_cts.def
+CHECK_TOP_LAYOUT ?= $(TOP)/4_cts.def
 TILE_ABSTRACT_LEF ?= $(TILE)/abstract/wga_tile.lef
 TILE_ABSTRACT_LIB ?= $(TILE)/abstract/wga_tile.ss.lib
 
 # stage delays, from netlists or from layouts with parasitics
-STAGE_TILE ?= $(CHECK_TILE_NETLIST)
-STAGE_TOP ?= $(CHECK_TOP_NETLIST)
+STAGE_TILE ?= $(TILE)/1_synth.v
+STAGE_TOP ?= $(TOP)/1_synth.v
 STAGE_TILE_SPEF ?=
 STAGE_TOP_SPEF ?=
 STAGE_SPREAD_LIMIT ?= 143
-STAGE_LOGIC_LIMIT ?= 500
+# The figures run from the launching clock pin, so they hold the flop's
+# clock-to-output too: 500 ps of logic plus 84 ps for an LVT scan flop at SS.
+STAGE_LOGIC_LIMIT ?= 584
 
 # Pick the timer for a design file: OpenROAD reads a layout, the plain
 # timer a netlist.

@@ -192,7 +192,7 @@ if {$worker} {
 # Run each level in a session of its own, netlists in the timer and
 # layouts in OpenROAD, and collect their STAGE lines.
 set spread_limit [env_or STAGE_SPREAD_LIMIT 143]
-set logic_limit [env_or STAGE_LOGIC_LIMIT 500]
+set logic_limit [env_or STAGE_LOGIC_LIMIT 584]
 set levels {
   wga_tile STAGE_TILE constraints/wga_tile.func.sdc
   wga_top  STAGE_TOP  constraints/wga_top.func.sdc

@@ -17,7 +17,11 @@ steps=(
   early-tile
   route-top
   early-top
-  checks
+  check-stage-delay
+  check-fanout
+  check-floorplan
+  check-vt-share
+  check-xprop
 )
 
 passed=0
