@@ -1,0 +1,66 @@
+Runs
+====
+
+One row a run that decided something; each has a record beside this file.
+WNS and hold are at SS and FF after the stage reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01
+     - both
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tile 1,422.7, top 2,823.6
+   * - 02
+     - tile
+     - 6_final
+     - +15.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 1,718.8
+   * - 03
+     - tile
+     - sign-off
+     - +20.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 1,718.8
+   * - 04
+     - top
+     - sign-off
+     - +37.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,741 (top's own cells)
+   * - 05
+     - both
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+Layout pictures: ``images/wga_tile_routed.png`` and
+``images/wga_top_routed.png`` (run 04).
