@@ -59,7 +59,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bubbles +seed=3",
+      "+test=labels",
+      "+test=flags",
+      "+test=framing",
+      "+test=short_chunks",
+      "+test=arith_edges",
+      "+test=regport +seed=5",
+      "+test=resets +seed=7",
+      "+test=reset_transfer +seed=11",
+      "+test=reset_beats +seed=13"
     ]
   },
   "spec": "doc/interface.rst",
