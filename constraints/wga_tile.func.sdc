@@ -18,6 +18,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Cut the paths into scan inputs. scan_en is 0 here, so no scan input is
 # selected, but the scan flops' Liberty keeps its SI checks unconditional.
+# The testbench checks that scan_en stays 0 in every functional run.
 set scan_pins [get_pins -quiet -hierarchical */SI]
 if {[llength $scan_pins]} {
   set_false_path -to $scan_pins

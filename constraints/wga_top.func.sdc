@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] wga_top.budgets.sdc]
 # Cut the paths into scan inputs, of the top's own scan flops and of the
 # tiles. scan_en is 0 here, so no scan input is selected, but the scan
 # flops' Liberty keeps its SI checks unconditional.
+# The testbench checks that scan_en stays 0 in every functional run.
 set_false_path -from [get_ports scan_in*]
 set scan_pins [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet u_tile_*/scan_in*]]
 if {[llength $scan_pins]} {

@@ -893,6 +893,13 @@ module wga_tb;
     background_running = 1'b0;
   endtask
 
+  // Check that scan_en stays 0. The functional constraints cut the paths
+  // into scan inputs and out of lockup latches on that ground.
+  always @(posedge core_clk) begin : scan_enable_held
+    if (scan_en !== 1'b0)
+      fail("scan_en left 0 in a functional run");
+  end
+
   // L1: one acknowledge per request, reg_rdata stable while reg_ack is high.
   // The host drives at the same edge, so judge reg_req by its value one
   // cycle earlier, which the design had seen.
