@@ -52,6 +52,15 @@ WNS and hold are at SS and FF after the stage reached.
      - 0
      - 0
      - 3,741 (top's own cells)
+   * - 06
+     - tile
+     - SIGNOFF PASS
+     - +20.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 1,718.8
    * - 05
      - both
      - own checks
