@@ -37,7 +37,7 @@ run_check = mkdir -p $(CHECKS); \
   check-fanout-tile check-fanout-top check-floorplan-tile check-floorplan-top \
   check-vt-share-tile check-vt-share-top
 
-checks: check-stage-delay check-fanout check-floorplan check-vt-share check-xprop
+checks: check-stage-delay check-fanout check-floorplan check-vt-share check-xprop check-flat-timing
 
 check-stage-delay: $(STAGE_TILE) $(STAGE_TOP)
 	@$(call run_check,stage_delay,\
@@ -98,3 +98,20 @@ XPROP_ARGS ?=
 check-xprop: $(XPROP_FILES)
 	@$(if $(value SIM),,$(error check-xprop: SIM is not set in tools/tools.mk))
 	@$(call run_check,xprop,$(call SIM,wga_xprop_tb,$(XPROP_FILES),$(XPROP_ARGS)))
+
+# Flat timing of the top with every tile inside it, from the routed
+# netlists and their extracted parasitics. FLAT_MODES can add shift.
+FLAT_TILE_SPEF ?= $(TILE)/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func
+FLAT_SKEW_LIMIT ?= 120
+FLAT_BOUNDARY_SKEW_LIMIT ?= 40
+.PHONY: check-flat-timing
+check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF)
+	@$(call run_check,flat_timing,\
+	  FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	  FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_MODES="$(FLAT_MODES)" FLAT_THREADS=$(THREADS) FLAT_LOG_DIR=$(CHECKS) \
+	  FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_BOUNDARY_SKEW_LIMIT=$(FLAT_BOUNDARY_SKEW_LIMIT) \
+	  $(CHECK_STA) checks/flat_timing.tcl)

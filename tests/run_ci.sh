@@ -22,6 +22,7 @@ steps=(
   check-floorplan
   check-vt-share
   check-xprop
+  check-flat-timing
 )
 
 passed=0
