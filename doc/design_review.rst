@@ -162,7 +162,7 @@ column names the run record (in ``runs/``) that closed it.
        session without a clock driving cell.
      - flat timing script at SS and FF (hold on the 9 tile-to-tile and 6
        strip-to-tile boundaries, adjacent-tile skew)
-     - open: a flat timing run showed adjacent tiles within 5.9 ps and hold met (run 04); the project's flat timing check is not committed yet
+     - passed: flat timing check, hold met on all fifteen boundaries, adjacent tiles within 2.4 ps (run 07)
    * - B5
      - A 19 um control strip held 3,200 um\ :sup:`2` of cells at 72%, and
        the two strips measured together read 56%.
