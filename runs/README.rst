@@ -61,6 +61,15 @@ WNS and hold are at SS and FF after the stage reached.
      - 0
      - 0
      - 1,718.8
+   * - 08
+     - top
+     - SIGNOFF PASS
+     - +37.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,741.4 (top's own cells)
    * - 05
      - both
      - own checks
