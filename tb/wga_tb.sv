@@ -110,7 +110,6 @@ module wga_tb;
 
   always @(posedge cfg_clk) cfg_edge = cfg_edge + 1;
 
-  // ------------------------------------------------------------------
   // reporting
 
   task automatic note(input string message);
@@ -142,7 +141,6 @@ module wga_tb;
       finish_bench();
   endtask
 
-  // ------------------------------------------------------------------
   // random numbers, one generator per stimulus stream
 
   function automatic logic [31:0] advance(input logic [31:0] state);
@@ -157,7 +155,6 @@ module wga_tb;
     return low + int'(value % (high - low + 1));
   endfunction
 
-  // ------------------------------------------------------------------
   // case files
 
   typedef struct packed {
@@ -178,7 +175,7 @@ module wga_tb;
   int meta_short_chunks;
 
   function automatic bit is_space(input byte character);
-    return character == " " || character == "\t" || character == "\n" || character == "\r";
+    return character == 8'd32 || character == 8'd9 || character == 8'd10 || character == 8'd13;
   endfunction
 
   function automatic bit is_hex(input string text);
@@ -316,9 +313,8 @@ module wga_tb;
                    meta_slices, meta_records));
   endtask
 
-  // ------------------------------------------------------------------
   // core reset window and design state model
-  //
+
   // The window opens at the first core_clk edge that sees core_rst_n low and
   // closes at the first edge after the release where stream_ready is 1. The
   // model follows the unpacker, the chunk decisions and the counts from the
@@ -419,7 +415,6 @@ module wga_tb;
     endcase
   endfunction
 
-  // ------------------------------------------------------------------
   // drain scoreboard
 
   logic [3*FP32_W-1:0] expected_words[$];
@@ -486,6 +481,7 @@ module wga_tb;
       if ($isunknown(drain_valid)) begin
         fail("drain_valid is unknown");
       end else if (drain_valid) begin
+        // L3: no unknown drain word
         if ($isunknown(drain_data))
           fail("drain_data is unknown while drain_valid is high");
 
@@ -501,7 +497,7 @@ module wga_tb;
         if (run_length == SLICE_WORDS + 1)
           fail("drain_valid high for more than 64 consecutive cycles");
 
-        // compare by position
+        // O2: compare every word by position
         if (!scoreboard_armed || expect_index >= expected_words.size()) begin
           fail($sformatf("unexpected drain word %h", drain_data));
         end else begin
@@ -523,7 +519,6 @@ module wga_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // stream monitor: reset window, ready rules, accepted beats
 
   always @(posedge core_clk) begin : stream_monitor
@@ -605,7 +600,6 @@ module wga_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // reset drivers, each called at a negative edge of its clock
 
   int cfg_epoch = 0;
@@ -647,7 +641,6 @@ module wga_tb;
     @(negedge cfg_clk);
   endtask
 
-  // ------------------------------------------------------------------
   // register port host and monitor
 
   bit register_busy = 1'b0;
@@ -940,7 +933,6 @@ module wga_tb;
     previous_rdata = reg_rdata;
   end
 
-  // ------------------------------------------------------------------
   // stream driver
 
   typedef struct packed {
@@ -1235,7 +1227,6 @@ module wga_tb;
     check_case_counts(!with_bubbles && !early_writes);
   endtask
 
-  // ------------------------------------------------------------------
   // power-up
 
   // Hold both resets from time 0 for the given lengths. Optionally raise a
@@ -1277,7 +1268,6 @@ module wga_tb;
     note($sformatf("out of reset, core_clk %.3f ns, cfg_clk %.3f ns", core_period, cfg_period));
   endtask
 
-  // ------------------------------------------------------------------
   // tests
 
   task automatic test_workload();
@@ -1605,7 +1595,6 @@ module wga_tb;
       fail($sformatf("%0d planned resets not applied", reset_plan.size()));
   endtask
 
-  // ------------------------------------------------------------------
   // figures
 
   task automatic report_figures();
@@ -1617,7 +1606,6 @@ module wga_tb;
              slices_checked, latency_count, model_records, model_chunks, core_edge);
   endtask
 
-  // ------------------------------------------------------------------
   // main
 
   initial begin : main
