@@ -46,3 +46,9 @@ equivalence = folder=$$(realpath -m $(5)); rm -rf $$folder; mkdir -p $$folder/in
 # Four-state simulation: $(call SIM,TOP,FILES,PLUSARGS)
 POPPY := poppy
 SIM = $(POPPY) sim --top $(1) --seed 1 $(2) $(3)
+
+# Start the design from a random two-state value: $(call SIM_RANDOM_START,SEED,MODULE)
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
+
+# Four-state simulation of a netlist with the kit's cell models: $(call SIM_NETLIST,TOP,FILES,PLUSARGS)
+SIM_NETLIST = $(POPPY) sim --top $(1) --seed 1 -nospecify --threads $(THREADS) --build-threads $(THREADS) $(2) $(3)
