@@ -23,6 +23,7 @@ steps=(
   check-vt-share
   check-xprop
   check-flat-timing
+  check-scan-shift
 )
 
 passed=0

@@ -1,0 +1,499 @@
+#!/usr/bin/env python3
+# Scan chain walk for the shift simulation
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+TILE_MODULE = "wga_tile"
+KIT_SUFFIX = "_ASAP7_75t_R"
+THRESHOLD_SUFFIXES = ("_ASAP7_75t_L", "_ASAP7_75t_SL")
+CLOCK_PORTS = ("core_clk", "cfg_clk")
+MARGIN_CYCLES = 128
+
+
+class WalkError(Exception):
+    pass
+
+
+def fail(check, reason):
+    print(f"CHECK {check} FAIL: {reason}")
+    sys.exit(1)
+
+
+# Split Verilog text into tokens. Escaped names keep their backslash, so
+# that "\a[3]" stays apart from bit 3 of a bus "a".
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;:.=#]")
+
+
+def tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    return TOKEN.findall(text)
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = []
+        self.directions = {}
+        self.widths = {}
+        self.instances = {}
+        self.assigns = []
+
+
+def parse_range(toks, i):
+    msb, lsb = int(toks[i + 1]), int(toks[i + 3])
+    return msb, lsb, i + 5
+
+
+def bits(name, msb, lsb):
+    step = -1 if msb >= lsb else 1
+    return [f"{name}[{b}]" for b in range(msb, lsb + step, step)]
+
+
+def parse_expression(toks, i, widths):
+    """Return the bits of one connection, most significant first."""
+    if toks[i] == "{":
+        result = []
+        i += 1
+        while toks[i] != "}":
+            part, i = parse_expression(toks, i, widths)
+            result += part
+            if toks[i] == ",":
+                i += 1
+        return result, i + 1
+    if toks[i] == ")":
+        return [], i
+    name = toks[i]
+    if "'" in name:
+        return [name] * int(name.split("'")[0]), i + 1
+    if i + 1 < len(toks) and toks[i + 1] == "[":
+        if toks[i + 3] == ":":
+            msb, lsb, i = parse_range(toks, i + 1)
+            return bits(name, msb, lsb), i
+        return [f"{name}[{toks[i + 2]}]"], i + 4
+    if name in widths:
+        return bits(name, *widths[name]), i + 1
+    return [name], i + 1
+
+
+def parse_netlist(path):
+    toks = tokens(Path(path).read_text())
+    modules = {}
+    i = 0
+    while i < len(toks):
+        if toks[i] != "module":
+            i += 1
+            continue
+        module = Module(toks[i + 1])
+        i += 2
+        if toks[i] == "(":
+            i += 1
+            while toks[i] != ")":
+                if toks[i] != ",":
+                    module.ports.append(toks[i])
+                i += 1
+        i = toks.index(";", i) + 1
+
+        # declarations, assignments and instances
+        while toks[i] != "endmodule":
+            word = toks[i]
+            if word in ("input", "output", "inout", "wire"):
+                i += 1
+                width = None
+                if toks[i] == "[":
+                    msb, lsb, i = parse_range(toks, i)
+                    width = (msb, lsb)
+                while toks[i] != ";":
+                    if toks[i] != ",":
+                        if width:
+                            module.widths[toks[i]] = width
+                        if word != "wire":
+                            module.directions[toks[i]] = word
+                    i += 1
+                i += 1
+            elif word == "assign":
+                left, i = parse_expression(toks, i + 1, module.widths)
+                right, i = parse_expression(toks, i + 1, module.widths)
+                module.assigns += list(zip(left, right))
+                i += 1
+            else:
+                cell, name = word, toks[i + 1]
+                i += 2
+                if toks[i] == "#":
+                    raise WalkError(f"{path}: parameters on instance {name} are not read")
+                i += 1
+                pins = {}
+                while toks[i] != ")":
+                    if toks[i] == ".":
+                        pin = toks[i + 1]
+                        connected, i = parse_expression(toks, i + 3, module.widths)
+                        pins[pin] = connected
+                        i += 1
+                    else:
+                        i += 1
+                module.instances[name] = (cell, pins)
+                i += 2
+        modules[module.name] = module
+        i += 1
+    return modules
+
+
+def parse_models(paths):
+    """Return each cell model's output pins."""
+    outputs = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^module\s+(\w+)\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M):
+            declared = re.findall(r"^\s*output\s+([\w\s,]+);", match.group(3), re.M)
+            outputs[match.group(1)] = {pin.strip() for line in declared for pin in line.split(",")}
+    return outputs
+
+
+def write_threshold_copies(paths, target):
+    """Copy the kit's models under the LVT and SLVT names, primitives left out."""
+    pieces = [f"// Generated by checks/scan_shift/scan_chains.py from the kit's {KIT_SUFFIX} models\n"]
+    for suffix in THRESHOLD_SUFFIXES:
+        for path in paths:
+            text = Path(path).read_text()
+            text = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.S | re.M)
+            pieces.append(re.sub(KIT_SUFFIX + r"\b", suffix, text))
+    target.write_text("\n".join(pieces))
+
+
+def base_cell(cell):
+    for suffix in (KIT_SUFFIX,) + THRESHOLD_SUFFIXES:
+        if cell.endswith(suffix):
+            return cell[: -len(suffix)]
+    return cell
+
+
+class Netlist:
+    """Net connections of one module, with each load's cell and pin."""
+
+    def __init__(self, module, outputs):
+        self.module = module
+        self.loads = {}
+        self.drivers = {}
+        self.pin_nets = {}
+        for name, (cell, pins) in module.instances.items():
+            for pin, nets in pins.items():
+                self.pin_nets[(name, pin)] = nets
+                if pin in outputs.get(cell, ()):
+                    for net in nets:
+                        self.drivers[net] = (name, pin)
+                    continue
+                for index, net in enumerate(nets):
+                    self.loads.setdefault(net, []).append((name, pin, len(nets) - 1 - index))
+        for left, right in module.assigns:
+            self.loads.setdefault(right, []).append(("assign", left, 0))
+            self.drivers[left] = ("assign", right)
+        for port, direction in module.directions.items():
+            if direction == "output":
+                width = module.widths.get(port)
+                for net in bits(port, *width) if width else [port]:
+                    self.loads.setdefault(net, []).append(("port", net, 0))
+
+    def net(self, instance, pin, bit=0):
+        nets = self.pin_nets[(instance, pin)]
+        return nets[len(nets) - 1 - bit]
+
+    def next_element(self, net):
+        """Follow buffers and inverters from net to the one scan element it feeds."""
+        found = []
+        queue = [(net, 0)]
+        seen = set()
+        while queue:
+            current, inverted = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for name, pin, bit in self.loads.get(current, []):
+                if name == "port":
+                    if pin.startswith("scan_out"):
+                        found.append(("port", pin, inverted))
+                    continue
+                if name == "assign":
+                    queue.append((pin, inverted))
+                    continue
+                cell = self.module.instances[name][0]
+                kind = base_cell(cell)
+                if cell == TILE_MODULE and pin == "scan_in":
+                    found.append(("tile", (name, bit), inverted))
+                elif kind.startswith("SDF") and pin == "SI":
+                    found.append(("flop", name, inverted))
+                elif kind.startswith(("DLL", "DHL")) and pin == "D":
+                    found.append(("latch", name, inverted))
+                elif kind.startswith(("BUF", "HB")) and pin == "A":
+                    queue.append((self.net(name, "Y"), inverted))
+                elif kind.startswith("INV") and pin == "A":
+                    queue.append((self.net(name, "Y"), inverted ^ 1))
+        if len(found) != 1:
+            where = "nothing" if not found else ", ".join(str(item[1]) for item in found)
+            raise WalkError(f"net {net} reaches {len(found)} scan elements ({where})")
+        return found[0]
+
+
+    def enable_source(self, net):
+        """Follow buffers and inverters back from net to what drives it."""
+        inverted = 0
+        while net in self.drivers:
+            name, pin = self.drivers[net]
+            if name == "assign":
+                net = pin
+                continue
+            kind = base_cell(self.module.instances[name][0])
+            if not kind.startswith(("BUF", "HB", "INV")):
+                return f"{name} {pin}", inverted
+            inverted ^= kind.startswith("INV")
+            net = self.net(name, "A")
+        return net, inverted
+
+
+def stray_enables(netlist):
+    """List the scan enable and clock gate test pins not fed by scan_en through buffers alone."""
+    stray = []
+    pins = 0
+    for name, (cell, _) in netlist.module.instances.items():
+        kind = base_cell(cell)
+        if kind.startswith(("SDF", "ICG")) or cell == TILE_MODULE:
+            pin = "scan_en" if cell == TILE_MODULE else "SE"
+            pins += 1
+            source, inverted = netlist.enable_source(netlist.net(name, pin))
+            if source != "scan_en" or inverted:
+                stray.append(f"{name} {pin} from {source}{' inverted' if inverted else ''}")
+    return pins, stray
+
+
+def walk_chain(netlists, module_name, chain, tile_walks):
+    """Walk one chain from scan_in[chain] to its scan_out, counting what it passes."""
+    netlist = netlists[module_name]
+    walk = {"flops": [], "latches": [], "tiles": 0, "inverted": 0, "first": None, "first_inverted": 0}
+    net = f"scan_in[{chain}]"
+    while True:
+        kind, name, inverted = netlist.next_element(net)
+        walk["inverted"] ^= inverted
+        if kind == "port":
+            if name != f"scan_out[{chain}]":
+                raise WalkError(f"scan_in[{chain}] ends at {name}")
+            return walk
+        if walk["first"] is None:
+            walk["first_inverted"] = walk["inverted"]
+        if kind == "flop":
+            cell = netlist.module.instances[name][0]
+            if not base_cell(cell).startswith("SDFH"):
+                raise WalkError(f"scan_in[{chain}] passes {name}, a {cell}, not a rising-edge scan flop")
+            if walk["first"] is None:
+                walk["first"] = [name]
+            walk["flops"].append(name)
+            walk["inverted"] ^= 1
+            net = netlist.net(name, "QN")
+        elif kind == "latch":
+            cell = netlist.module.instances[name][0]
+            if not base_cell(cell).startswith("DLL"):
+                raise WalkError(f"scan_in[{chain}] passes {name}, a {cell}, not a latch open on the low phase")
+            walk["latches"].append(name)
+            net = netlist.net(name, "Q")
+        else:
+            instance, bit = name
+            inner = tile_walks[bit]
+            if walk["first"] is None:
+                walk["first"] = [instance] + inner["first"]
+                walk["first_inverted"] ^= inner["first_inverted"]
+            walk["flops"] += [f"{instance}.{flop}" for flop in inner["flops"]]
+            walk["latches"] += [f"{instance}.{latch}" for latch in inner["latches"]]
+            walk["tiles"] += 1
+            walk["inverted"] ^= inner["inverted"]
+            net = netlist.net(instance, "scan_out", bit)
+        if len(walk["flops"]) > 100000:
+            raise WalkError(f"scan_in[{chain}] loops")
+
+
+def scan_flops(netlists, module_name):
+    """List every scan flop of a module, the tiles' included."""
+    flops = []
+    for name, (cell, pins) in netlists[module_name].module.instances.items():
+        if cell == TILE_MODULE:
+            flops += [f"{name}.{flop}" for flop in scan_flops(netlists, TILE_MODULE)]
+        elif base_cell(cell).startswith("SDF"):
+            flops.append(name)
+    return flops
+
+
+def reference(path):
+    """Write a hierarchical path, escaping names that need it."""
+    parts = []
+    for part in path:
+        parts.append(part + " " if part.startswith("\\") else part)
+    return ".".join(parts)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=("wga_tile", "wga_top"))
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--tile-netlist")
+    parser.add_argument("--lengths", required=True, help="expected shift cycles of each chain")
+    parser.add_argument("--models", nargs="*", default=[])
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    check = f"scan_shift_{arguments.level}"
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    # models, with LVT and SLVT copies
+    if not arguments.models:
+        fail(check, "no cell models given")
+    for path in arguments.models:
+        if not Path(path).is_file():
+            fail(check, f"cell model {path} not found")
+    outputs = parse_models(arguments.models)
+    write_threshold_copies(arguments.models, out / "threshold_copies.v")
+    for suffix in THRESHOLD_SUFFIXES:
+        outputs.update({base_cell(cell) + suffix: pins for cell, pins in list(outputs.items())
+                        if cell.endswith(KIT_SUFFIX)})
+    print(f"scan_shift: {len(outputs)} cell models from {len(arguments.models)} files and their copies")
+
+    # netlists
+    paths = [arguments.netlist]
+    if arguments.level == "wga_top":
+        if not arguments.tile_netlist:
+            fail(check, "the top needs the tile netlist")
+        paths.append(arguments.tile_netlist)
+    modules = {}
+    for path in paths:
+        if not Path(path).is_file():
+            fail(check, f"netlist {path} not found")
+        try:
+            parsed = parse_netlist(path)
+        except (WalkError, IndexError, ValueError) as error:
+            fail(check, f"cannot read {path}: {error}")
+        print(f"scan_shift: read {path}: modules {' '.join(parsed)}")
+        modules.update(parsed)
+    for name in (arguments.level, TILE_MODULE):
+        if name not in modules:
+            fail(check, f"module {name} not found in {' '.join(paths)}")
+
+    # every cell type needs a model
+    used = {}
+    for module in modules.values():
+        for cell, _ in module.instances.values():
+            used[cell] = used.get(cell, 0) + 1
+    missing = sorted(cell for cell in used if cell not in outputs and cell not in modules)
+    print(f"scan_shift: {len(used)} cell types in the netlists, {len(missing)} without a model")
+    if missing:
+        fail(check, f"no model for {len(missing)} cell types: {' '.join(missing[:8])}")
+
+    # walk the chains
+    tile = modules[TILE_MODULE]
+    outputs[TILE_MODULE] = {port for port, direction in tile.directions.items() if direction == "output"}
+    netlists = {name: Netlist(modules[name], outputs) for name in (arguments.level, TILE_MODULE)}
+    top = modules[arguments.level]
+    for module in (top, tile):
+        if "scan_in" not in module.widths or "scan_out" not in module.widths:
+            fail(check, f"{module.name} has no scan_in or scan_out bus")
+    chains = top.widths["scan_in"][0] - top.widths["scan_in"][1] + 1
+    tile_chains = tile.widths["scan_in"][0] - tile.widths["scan_in"][1] + 1
+    expected = [int(value) for value in arguments.lengths.split()]
+    if len(expected) != chains:
+        fail(check, f"{len(expected)} expected lengths for {chains} chains")
+    try:
+        tile_walks = [walk_chain(netlists, TILE_MODULE, chain, None) for chain in range(tile_chains)]
+        if arguments.level == TILE_MODULE:
+            walks = tile_walks
+        else:
+            walks = [walk_chain(netlists, arguments.level, chain, tile_walks) for chain in range(chains)]
+    except WalkError as error:
+        fail(check, f"chain walk: {error}")
+    except KeyError as error:
+        fail(check, f"chain walk: pin {error} not connected")
+    for chain, walk in enumerate(walks):
+        if walk["first"] is None:
+            fail(check, f"scan_in[{chain}] reaches scan_out[{chain}] through no flop")
+
+    # Trace every scan enable and clock gate test pin back to scan_en. A
+    # register on the way would hold its flops or gates on the first edge.
+    try:
+        stray = []
+        pins = 0
+        for name in dict.fromkeys((TILE_MODULE, arguments.level)):
+            counted, found = stray_enables(netlists[name])
+            pins += counted
+            stray += [f"{name}: {item}" for item in found]
+    except KeyError as error:
+        fail(check, f"scan enable trace: pin {error} not connected")
+    print(f"scan_shift: {pins} scan enable and clock gate test pins, {len(stray)} not fed by scan_en through buffers")
+    for item in stray[:8]:
+        print(f"scan_shift:   {item}")
+
+    # flops on no chain or on two
+    on_chains = [flop for walk in walks for flop in walk["flops"]]
+    every_flop = scan_flops(netlists, arguments.level)
+    twice = len(on_chains) - len(set(on_chains))
+    off = len(set(every_flop) - set(on_chains))
+    print(f"scan_shift: {len(every_flop)} scan flops, {len(set(on_chains))} on chains, {off} on none, {twice} twice")
+    for chain, walk in enumerate(walks):
+        print(f"scan_shift: scan_in[{chain}] walks {len(walk['flops'])} flops, {len(walk['latches'])} latches, "
+              f"{walk['tiles']} tiles, {'inverting' if walk['inverted'] else 'not inverting'}, "
+              f"first flop {'.'.join(walk['first'])}")
+
+    # inputs held through the shift
+    held = []
+    for port in top.ports:
+        if top.directions.get(port) == "input" and port not in CLOCK_PORTS + ("scan_en", "scan_in"):
+            held.append(port)
+    print(f"scan_shift: inputs held at 0: {' '.join(held)}")
+
+    # design package and wrapper for the testbench
+    cycles = max(expected + [len(walk["flops"]) for walk in walks]) + MARGIN_CYCLES
+    lines = [
+        f"// Generated by checks/scan_shift/scan_chains.py from {' and '.join(paths)}",
+        "package scan_shift_design;",
+        f'  localparam string CHECK = "{check}";',
+        f"  localparam int CHAINS = {chains};",
+        f"  localparam int CYCLES = {cycles};",
+        f"  localparam int OFF_CHAIN = {off};",
+        f"  localparam int TWICE = {twice};",
+        f"  localparam int STRAY_ENABLES = {len(stray)};",
+        f"  localparam int EXPECTED_LENGTH [CHAINS] = '{{{', '.join(map(str, expected))}}};",
+        f"  localparam int WALK_LENGTH [CHAINS] = '{{{', '.join(str(len(w['flops'])) for w in walks)}}};",
+        f"  localparam bit WALK_INVERTED [CHAINS] = '{{{', '.join(str(w['inverted']) for w in walks)}}};",
+        f"  localparam bit FIRST_INVERTED [CHAINS] = '{{{', '.join(str(w['first_inverted']) for w in walks)}}};",
+        "endpackage",
+        "",
+        "module scan_shift_design (",
+        "  input  logic core_clk,",
+        "  input  logic cfg_clk,",
+        "  input  logic scan_en,",
+        f"  input  logic [{chains - 1}:0] scan_in,",
+        f"  output logic [{chains - 1}:0] scan_out,",
+        f"  output logic [{chains - 1}:0] first_flop",
+        ");",
+        "",
+        f"  {arguments.level} u_design (",
+    ]
+    connections = []
+    for port in top.ports:
+        width = top.widths.get(port)
+        if port in CLOCK_PORTS + ("scan_en", "scan_in", "scan_out"):
+            connections.append(f"    .{port}({port})")
+        elif top.directions.get(port) == "input":
+            size = width[0] - width[1] + 1 if width else 1
+            connections.append(f"    .{port}({size}'d0)")
+        else:
+            connections.append(f"    .{port}()")
+    lines.append(",\n".join(connections))
+    lines.append("  );")
+    lines.append("")
+    for chain, walk in enumerate(walks):
+        lines.append(f"  assign first_flop[{chain}] = {reference(['u_design'] + walk['first'])}.QN;")
+    lines.append("")
+    lines.append("endmodule")
+    (out / "scan_shift_design.sv").write_text("\n".join(lines) + "\n")
+    print(f"scan_shift: wrote {out / 'scan_shift_design.sv'}, {cycles} shift cycles")
+
+
+if __name__ == "__main__":
+    main()
