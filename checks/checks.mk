@@ -122,11 +122,11 @@ check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(FLAT_TOP_SPEF) $
 # floorplan check counts it. A tile chain holds 596, 596, 596 or 595 flops
 # and ends in a lockup latch, which adds no cycle. A tile-row chain at the
 # top passes four tiles and the re-register flop (4 x 596 + 1 or 4 x 595 + 1),
-# and the top's own chains hold 1230, 1227, 1228 and 72 flops.
+# and the top's own chains hold 1234, 1231, 1232 and 72 flops.
 SCAN_SHIFT := $(BUILD)/scan_shift
 SCAN_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 SCAN_TILE_LENGTHS ?= 596 596 596 595
-SCAN_TOP_LENGTHS ?= 2385 2385 2385 2381 2385 2385 2385 2381 2385 2385 2385 2381 1230 1227 1228 72
+SCAN_TOP_LENGTHS ?= 2385 2385 2385 2381 2385 2385 2385 2381 2385 2385 2385 2381 1234 1231 1232 72
 scan_shift_files = $(SCAN_MODELS) $(SCAN_SHIFT)/$(1)/threshold_copies.v $(2) \
   $(SCAN_SHIFT)/$(1)/scan_shift_design.sv checks/scan_shift/scan_shift_tb.sv
 

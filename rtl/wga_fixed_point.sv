@@ -3,6 +3,7 @@ module wga_fixed_point
   import wga_pkg::*;
 (
   input  logic [FP32_W-1:0] value,
+  input  logic              upper_sign,
   output logic [35:0]       operand,
   output logic              negative,
   output logic              nan
@@ -24,8 +25,9 @@ module wga_fixed_point
   end
 
   // Complement a positive value, so that the subtraction d = fx(lse) - fx(z)
-  // needs no operand multiplexer and only a carry in.
-  assign operand = {2'b0, magnitude} ^ {36{!value[31]}};
+  // needs no operand multiplexer and only a carry in. The upper half takes
+  // the sign from a copy of the sign register, which halves its fan-out.
+  assign operand = {2'b0, magnitude} ^ {{18{!upper_sign}}, {18{!value[31]}}};
   assign negative = value[31];
   assign nan = (exponent == 8'hFF) && (value[22:0] != '0);
 

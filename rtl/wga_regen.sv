@@ -4,6 +4,7 @@ module wga_regen
 (
   input  logic              clk,
   input  logic [FP32_W-1:0] logit,
+  input  logic              logit_sign,
   input  logic [35:0]       lse_operand,
   input  logic              lse_negative,
   input  logic              lse_nan,
@@ -79,10 +80,11 @@ module wga_regen
   logic        fixed_nan;
 
   wga_fixed_point u_fixed_point (
-    .value    (logit),
-    .operand  (fixed_operand_next),
-    .negative (fixed_negative_next),
-    .nan      (fixed_nan_next)
+    .value      (logit),
+    .upper_sign (logit_sign),
+    .operand    (fixed_operand_next),
+    .negative   (fixed_negative_next),
+    .nan        (fixed_nan_next)
   );
 
   always_ff @(posedge clk) begin
@@ -254,6 +256,7 @@ module wga_regen
   logic        mantissa_high;
   logic        mantissa_nan;
   logic        mantissa_match;
+  logic [2:0]  mantissa_match_copy;
 
   wga_csa_tree #(
     .ROWS     (3),
@@ -277,6 +280,7 @@ module wga_regen
     mantissa_high <= interp_high;
     mantissa_nan <= interp_nan;
     mantissa_match <= interp_match;
+    mantissa_match_copy <= {3{interp_match}};
   end
 
   // stage 7: gx = m * 2^(-24-i) - match as a significand, its left shift and
@@ -289,6 +293,10 @@ module wga_regen
   logic [23:0] norm_complement;
   logic        norm_run;
   logic [4:0]  norm_zeros;
+  logic [31:0] norm_match_source;
+  logic [4:0]  norm_match_shift;
+  logic [9:0]  norm_match_exponent;
+  logic [31:0] norm_plain_source;
   logic [31:0] norm_source;
   logic [4:0]  norm_shift_total;
   logic [9:0]  norm_exponent_next;
@@ -306,18 +314,25 @@ module wga_regen
     norm_complement = norm_inverse + 24'd1;
     norm_run = ((norm_inverse >> 1) & ~norm_inverse) == '0;
     norm_zeros = leading_zeros(norm_inverse) - 5'(norm_run);
-    if (mantissa_match) begin
-      if (mantissa_zero) begin
-        norm_source = {norm_complement, 8'b0};
-        norm_shift_total = norm_zeros;
-        norm_exponent_next = 10'd126 - 10'(norm_zeros);
-      end else begin
-        norm_source = {8'hFF, norm_complement};
-        norm_shift_total = 5'(mantissa_offset);
-        norm_exponent_next = 10'd126;
-      end
+    if (mantissa_zero) begin
+      norm_match_source = {norm_complement, 8'b0};
+      norm_match_shift = norm_zeros;
+      norm_match_exponent = 10'd126 - 10'(norm_zeros);
     end else begin
-      norm_source = {mantissa, 7'b0};
+      norm_match_source = {8'hFF, norm_complement};
+      norm_match_shift = 5'(mantissa_offset);
+      norm_match_exponent = 10'd126;
+    end
+
+    // Select each half of the source, and the shift with the exponent, by a
+    // copy of match of its own, which keeps each copy under 24 loads.
+    norm_plain_source = {mantissa, 7'b0};
+    norm_source[31:16] = mantissa_match_copy[0] ? norm_match_source[31:16] : norm_plain_source[31:16];
+    norm_source[15:0] = mantissa_match_copy[1] ? norm_match_source[15:0] : norm_plain_source[15:0];
+    if (mantissa_match_copy[2]) begin
+      norm_shift_total = norm_match_shift;
+      norm_exponent_next = norm_match_exponent;
+    end else begin
       norm_shift_total = 5'(!mantissa[24]);
       norm_exponent_next = mantissa[24] ? mantissa_exponent : mantissa_exponent_below;
     end

@@ -98,6 +98,7 @@ module wga_top
   logic                             record_first;
   logic [LABEL_W-1:0]               slice_base;
   logic [TILE_ROWS-1:0][FP32_W-1:0] logit;
+  logic [TILE_ROWS-1:0]             logit_sign;
   logic [35:0]                      lse_operand;
   logic                             lse_negative;
   logic                             lse_nan;
@@ -128,6 +129,7 @@ module wga_top
     .record_first      (record_first),
     .slice_base        (slice_base),
     .logit             (logit),
+    .logit_sign        (logit_sign),
     .lse_operand       (lse_operand),
     .lse_negative      (lse_negative),
     .lse_nan           (lse_nan),
@@ -193,6 +195,7 @@ module wga_top
   wga_regen u_regen_r0 (
     .clk          (core_clk),
     .logit        (logit[0]),
+    .logit_sign   (logit_sign[0]),
     .lse_operand  (lse_operand),
     .lse_negative (lse_negative),
     .lse_nan      (lse_nan),
@@ -205,6 +208,7 @@ module wga_top
   wga_regen u_regen_r1 (
     .clk          (core_clk),
     .logit        (logit[1]),
+    .logit_sign   (logit_sign[1]),
     .lse_operand  (lse_operand),
     .lse_negative (lse_negative),
     .lse_nan      (lse_nan),
@@ -217,6 +221,7 @@ module wga_top
   wga_regen u_regen_r2 (
     .clk          (core_clk),
     .logit        (logit[2]),
+    .logit_sign   (logit_sign[2]),
     .lse_operand  (lse_operand),
     .lse_negative (lse_negative),
     .lse_nan      (lse_nan),

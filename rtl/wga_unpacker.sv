@@ -27,6 +27,7 @@ module wga_unpacker
   input  logic [LABEL_W-1:0]                slice_base,
 
   output logic [TILE_ROWS-1:0][FP32_W-1:0]  logit,
+  output logic [TILE_ROWS-1:0]              logit_sign,
   output logic [35:0]                       lse_operand,
   output logic                              lse_negative,
   output logic                              lse_nan,
@@ -96,8 +97,13 @@ module wga_unpacker
   logic              beat_valid;
   logic [1:0]        beat_expect;
 
+  // Keep a second register of each logit's sign, because the sign feeds the
+  // whole fixed-point operand of its pipeline.
   always_ff @(posedge clk) begin
     beat_data <= stream_data[USED_W-1:0];
+    for (int row = 0; row < TILE_ROWS; row++) begin
+      logit_sign[row] <= stream_data[FP32_W*row+FP32_W-1];
+    end
     beat_marked <= stream_data[MARK];
     beat_expect <= expect_beat;
     if (rst) begin
@@ -130,10 +136,11 @@ module wga_unpacker
   logic        lse_nan_next;
 
   wga_fixed_point u_fixed_point (
-    .value    (beat_data[LSE_LO+:FP32_W]),
-    .operand  (lse_operand_next),
-    .negative (lse_negative_next),
-    .nan      (lse_nan_next)
+    .value      (beat_data[LSE_LO+:FP32_W]),
+    .upper_sign (beat_data[LSE_LO+FP32_W-1]),
+    .operand    (lse_operand_next),
+    .negative   (lse_negative_next),
+    .nan        (lse_nan_next)
   );
 
   // Invert the operand, because lse is complemented where it is negative,
