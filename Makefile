@@ -56,7 +56,7 @@ run = mkdir -p $(dir $(2)); start=$$(date +%s); \
   echo "$(1): done in $$(( $$(date +%s) - start )) s, log $(2)"
 
 .PHONY: all lint synth-tile synth-top place-tile route-tile views-tile equiv-tile signoff-tile \
-  early-tile early-top model-test bench-tile bench-top signoff ci FORCE
+  early-tile early-top model-test bench-tile bench-top bench-rtl signoff ci FORCE
 all: route-tile synth-top
 
 lint:
@@ -170,6 +170,11 @@ bench-tile:
 bench-top:
 	@$(call run,bench-top,$(BUILD)/signoff/wga_top.bench.log,\
 	  signoff run signoff/wga_top.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/wga_top.bench)
+
+# every bench run in Verilator and the simulator, the reset runs also from
+# random start states
+bench-rtl:
+	@$(call run,bench-rtl,$(BUILD)/tb/run.log,tb/run.sh all)
 
 # every level from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks

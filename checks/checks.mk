@@ -101,11 +101,11 @@ check-xprop: $(XPROP_FILES)
 	@$(call run_check,xprop,$(call SIM,wga_xprop_tb,$(XPROP_FILES),$(XPROP_ARGS)))
 
 # Flat timing of the top with every tile inside it, from the routed
-# netlists and their extracted parasitics. FLAT_MODES can add shift.
+# netlists and their extracted parasitics, in both modes.
 FLAT_TILE_SPEF ?= $(TILE)/6_final.spef
 FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
 FLAT_CORNERS ?= SS FF
-FLAT_MODES ?= func
+FLAT_MODES ?= func shift
 FLAT_SKEW_LIMIT ?= 120
 FLAT_BOUNDARY_SKEW_LIMIT ?= 40
 .PHONY: check-flat-timing

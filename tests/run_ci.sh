@@ -12,6 +12,7 @@ steps=(
   lint
   bench-tile
   bench-top
+  bench-rtl
   route-tile
   equiv-tile
   early-tile
