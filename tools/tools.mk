@@ -23,21 +23,28 @@ tool_versions := $(shell $(GATESYN) --version 2>/dev/null) $(shell $(LAYPNR) --v
 # The reference and a copy of the netlist lose scan_out, and scan_en is held
 # at 0. eqcheck refuses paths through links and inputs in its working folder,
 # so it runs in the real folder with its inputs one folder below.
+# EQ_BOXES names modules kept as black boxes, and EQ_CLOCKS the clocks; with
+# two clocks the job turns the control rule off, so crossings stay unchecked.
 EQCHECK := eqcheck
+EQ_BOXES ?=
+EQ_CLOCKS ?= core_clk
 equivalence_job = printf '%s\n' 'input_paths:' \
   "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
   "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
   'verilog_design1_top: $(1)' 'verilog_design2_top: $(1)' \
   "liberty_files: [$(subst $(eq_space),$(eq_comma) ,$(patsubst %,'%',$(SS_LIB_FILES)))]" \
-  'mode: replace' 'golden_x: free' 'coarse_cells: true' 'clock: [core_clk]' 'constants: {scan_en: 0}' \
+  'mode: replace' 'golden_x: free' 'coarse_cells: true' \
+  'clock: [$(subst $(eq_space),$(eq_comma) ,$(strip $(EQ_CLOCKS)))]' 'constants: {scan_en: 0}' \
+  $(if $(word 2,$(EQ_CLOCKS)),'control_rule: off') \
   "hints: ['inputs/stages']" 'budget_wall_s: 1800' 'threads: $(THREADS)' \
   'report_json: report.json' 'log_file: eqcheck.log'
 eq_comma := ,
 eq_space := $(eq_empty) $(eq_empty)
 equivalence = folder=$$(realpath -m $(5)); rm -rf $$folder; mkdir -p $$folder/inputs; \
   $(GATESYN) ref --top $(1) $(addprefix --lib ,$(SS_LIB_FILES)) --remove-port scan_out \
+    $(addprefix --blackbox ,$(EQ_BOXES)) \
     --findings $$folder/inputs/findings.txt -o $$folder/inputs/reference.v $(2); \
-  perl -0pe 's/,\s*scan_out(?=\s*\);)//; s/^(\s*)output (\[[0-9:]+\] )?scan_out;/$$1wire $$2scan_out;/m' \
+  perl -0pe 's/,\s*scan_out(?=\s*[,)])//; s/^(\s*)output (\[[0-9:]+\] )?scan_out;/$$1wire $$2scan_out;/m' \
     $(3) > $$folder/inputs/netlist.v; \
   cp -r $(4) $$folder/inputs/stages; \
   $(equivalence_job) > $$folder/job.yaml; \
