@@ -55,7 +55,7 @@ run = mkdir -p $(dir $(2)); start=$$(date +%s); \
   if ! ( $(3) ) > $(2) 2>&1; then echo "$(1): FAILED, see $(2)"; tail -n 20 $(2); exit 1; fi; \
   echo "$(1): done in $$(( $$(date +%s) - start )) s, log $(2)"
 
-.PHONY: all lint synth-tile synth-top place-tile route-tile views-tile equiv-tile signoff-tile \
+.PHONY: all lint synth-tile synth-top place-tile route-tile views-tile equiv-tile equiv-top signoff-tile \
   early-tile early-top model-test bench-tile bench-top bench-rtl signoff ci FORCE
 all: route-tile synth-top
 
@@ -125,6 +125,13 @@ TILE_ENV := DESIGN_NAME=wga_tile RESULTS_DIR=$(TILE) REPORTS_DIR=$(TILE)/reports
 equiv-tile: $(TILE)/6_final.v $(TILE)/1_synth.v
 	@$(call run,equiv-tile,$(TILE)/logs/equiv.log,\
 	  $(call equivalence,wga_tile,$(TILE_RTL),$(TILE)/6_final.v,$(TILE)/stages,$(TILE)/equiv))
+
+# the top's own logic, with the tiles as black boxes
+equiv-top: EQ_BOXES := wga_tile
+equiv-top: EQ_CLOCKS := core_clk cfg_clk
+equiv-top: $(TOP)/6_final.v $(TOP)/1_synth.v
+	@$(call run,equiv-top,$(TOP)/logs/equiv.log,\
+	  $(call equivalence,wga_top,$(TOP_RTL),$(TOP)/6_final.v,$(TOP)/stages,$(TOP)/equiv))
 
 # Sign off the routed tile. One whole run at a time fits this machine.
 signoff-tile: $(TILE)/1_synth.v $(TILE)/6_final.def $(TILE)/6_final.gds

@@ -17,6 +17,7 @@ steps=(
   equiv-tile
   early-tile
   route-top
+  equiv-top
   early-top
   check-stage-delay
   check-fanout
