@@ -27,6 +27,7 @@ module wga_tb;
 
   // bench bounds
   localparam int RECOVERY_LIMIT = 64;
+  localparam int LONG_CORE_RESET_CYCLES = 160;
   localparam int ACK_TIMEOUT = 64;
   localparam int STALL_LIMIT = 400;
   localparam int DRAIN_TIMEOUT = 400;
@@ -652,6 +653,8 @@ module wga_tb;
   bit slice_base_known = 1'b0;
   int request_core_edge = 0;
   int done_core_edge = 0;
+  bit request_in_core_reset = 1'b0;
+  int request_reset_epoch = 0;
   event request_raised;
 
   // Perform one access. The host holds the bus until reg_ack rises, then
@@ -701,6 +704,8 @@ module wga_tb;
     raise_core_epoch = core_epoch;
     timed = !core_window;
     request_core_edge = core_edge;
+    request_in_core_reset = core_rst_n !== 1'b1 && reset_low_edges > 0;
+    request_reset_epoch = core_epoch;
     -> request_raised;
 
     phase = 0;
@@ -893,7 +898,8 @@ module wga_tb;
       fail("scan_en left 0 in a functional run");
   end
 
-  // L1: one acknowledge per request, reg_rdata stable while reg_ack is high.
+  // L1: one acknowledge per request, reg_rdata stable while reg_ack is high,
+  // and no acknowledge during the core reset that a request was raised in.
   // The host drives at the same edge, so judge reg_req by its value one
   // cycle earlier, which the design had seen.
   logic previous_ack = 1'b0;
@@ -921,6 +927,8 @@ module wga_tb;
           else if (ack_count != 0)
             fail("one request acknowledged twice");
           ack_count++;
+          if (request_in_core_reset && core_rst_n !== 1'b1 && core_epoch == request_reset_epoch)
+            fail("reg_ack rose while core_rst_n is low, for a request raised in that core reset");
         end
         if (!reg_ack && previous_ack === 1'b1 && previous_request === 1'b1)
           fail("reg_ack fell while reg_req is high");
@@ -1379,6 +1387,36 @@ module wga_tb;
     cfg_reset_now(CFG_RESET_CYCLES);
   endtask
 
+  // Raise a SLICE_BASE write of another value some cycles into a cfg reset
+  // of minimum length and lower it before the reset ends.
+  task automatic cfg_reset_with_write(input int offset);
+    logic [31:0] other;
+    while (register_busy)
+      @(negedge cfg_clk);
+    register_busy = 1'b1;
+    other = ~slice_base_value & BASE_MASK;
+    @(negedge cfg_clk);
+    fork
+      cfg_reset_now(CFG_RESET_CYCLES);
+      begin
+        repeat (offset) @(negedge cfg_clk);
+        reg_addr <= ADDRESS_SLICE_BASE;
+        reg_write <= 1'b1;
+        reg_wdata <= other;
+        reg_req <= 1'b1;
+        request_in_core_reset = 1'b0;
+        repeat (CFG_RESET_CYCLES - 1 - offset) @(negedge cfg_clk);
+        reg_req <= 1'b0;
+      end
+    join
+    repeat (2 * ACK_CYCLES) begin
+      @(negedge cfg_clk);
+      if (reg_ack !== 1'b0)
+        fail("reg_ack rose for a request withdrawn inside a cfg reset");
+    end
+    register_busy = 1'b0;
+  endtask
+
   task automatic wait_core_cycles(input int low, input int high);
     stream_random = advance(stream_random);
     repeat (draw_between(stream_random, low, high))
@@ -1445,6 +1483,7 @@ module wga_tb;
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] records;
+    logic [31:0] data;
     bit timed;
     power_up(CORE_RESET_CYCLES, CFG_RESET_CYCLES, 1'b1);
     hold_low = 0;
@@ -1492,6 +1531,28 @@ module wga_tb;
       fail($sformatf("SLICE_BASE reads %h for a request raised in a core reset, expected %h", value,
                      slice_base_value));
     wait_core_ready();
+
+    note("write raised in a long core reset waits for the reset to end");
+    register_random = advance(register_random);
+    data = register_random;
+    @(negedge core_clk);
+    fork
+      core_reset_now(LONG_CORE_RESET_CYCLES);
+    join_none
+    repeat (4) @(negedge core_clk);
+    register_write(ADDRESS_SLICE_BASE, data);
+    if (!request_in_core_reset)
+      fail("the write was not raised inside the long core reset");
+    wait_core_ready();
+    expect_register(ADDRESS_SLICE_BASE, slice_base_value, "SLICE_BASE");
+
+    // A write raised while cfg_rst_n is low and lowered before it rises
+    // meets a register port in reset, so it must change nothing.
+    for (int offset = 0; offset < 2; offset++) begin
+      note($sformatf("write raised %0d cfg_clk cycles into a cfg reset and lowered inside it", offset));
+      cfg_reset_with_write(offset);
+      expect_register(ADDRESS_SLICE_BASE, slice_base_value, "SLICE_BASE");
+    end
 
     note("request raised in the first cfg_clk cycle after a core reset");
     @(negedge core_clk);
@@ -1636,6 +1697,8 @@ module wga_tb;
       "arith_edges": begin
         power_up(16, 6, 1'b0);
         run_case("arith_edges", 1'b0, 1'b0);
+        core_reset_idle(CORE_RESET_CYCLES);
+        run_case("arith_paths", 1'b0, 1'b0);
       end
       "bubbles": test_bubbles();
       "regport": test_regport();

@@ -27,6 +27,8 @@ from wga_model import (  # noqa: E402
     Record,
     WgaModel,
     add_fp32,
+    clamped_difference,
+    exp_parts,
     fx,
     mul_bf16,
     pack_record,
@@ -613,3 +615,133 @@ def test_case_files(name):
         "framing_errors": model.framing_errors,
         "short_chunks_full_rate": model.short_chunks,
     }
+
+
+# adder path case: what each part of it must reach
+
+def replay_adds(name):
+    """Every add of a case as (paused, row, column, g, h, accumulator, product).
+
+    paused is true when a register write came between the record and the
+    previous one of its chunk, so its tokens read the stored accumulators.
+    """
+    events = gen_cases.read_beats(ROOT / "tests" / "cases" / f"{name}.beats")
+    base = None
+    chunk_base = None
+    accumulators = None
+    partial = []
+    paused = False
+    starting = True
+    adds = []
+    for event in events:
+        if event[0] == "write":
+            if event[1] == ADDRESS_SLICE_BASE:
+                base = event[2] & 0x1FFFF
+            paused = not starting
+            continue
+        partial.append(event[1])
+        if len(partial) < 4:
+            continue
+        record = unpack_record(partial)
+        partial = []
+        if starting:
+            chunk_base = base
+            accumulators = [[0] * 16 for _ in range(12)]
+        for v in range(12):
+            g = softmax_grad(record.z[v], record.lse, record.label == (chunk_base + v) & 0x1FFFF)
+            for d in range(16):
+                product = mul_bf16(g, record.h[d])
+                adds.append((paused, v, d, g, record.h[d], accumulators[v][d], product))
+                accumulators[v][d] = add_fp32(accumulators[v][d], product)
+        starting = bool(record.last)
+        paused = False
+    return adds
+
+
+def leading_position(a_bits, b_bits):
+    """Bit of the leading one in the adder's 28-bit sum, with the larger
+    operand's hidden bit at 26, or None for a zero or special operand."""
+    terms = []
+    for bits in (a_bits, b_bits):
+        exponent = (bits >> 23) & 0xFF
+        if exponent in (0, 0xFF):
+            return None
+        significand = (bits & 0x7FFFFF) | (1 << 23)
+        terms.append((-significand if bits >> 31 else significand, exponent))
+    low = min(exponent for _, exponent in terms)
+    high = max(exponent for _, exponent in terms)
+    total = sum(value << (exponent - low) for value, exponent in terms)
+    if total == 0:
+        return None
+    return 26 - (high + 23 - (low + abs(total).bit_length() - 1))
+
+
+def is_inf16(bits):
+    return (bits >> 7) & 0xFF == 0xFF and bits & 0x7F == 0
+
+
+def test_paths_cancellation_depths():
+    adds = replay_adds("arith_paths")
+    for paused in (False, True):
+        for v in range(12):
+            for column in range(4):
+                reached = {leading_position(accumulator, product)
+                           for stalled, row, d, _, _, accumulator, product in adds
+                           if stalled == paused and row == v and d // 4 == column}
+                missing = set(range(2, 27)) - reached
+                assert not missing, (paused, v, column, sorted(missing))
+
+
+def test_paths_zero_g():
+    adds = [item for item in replay_adds("arith_paths") if item[3] == 0]
+    for v in range(12):
+        for d in range(16):
+            large = [h for _, row, column, _, h, _, _ in adds
+                     if row == v and column == d and 0x80 <= (h >> 7) & 0xFF < 0xFF]
+            assert large, (v, d)
+        for column in range(4):
+            infinite = [h for _, row, d, _, h, _, _ in adds
+                        if row == v and d // 4 == column and is_inf16(h)]
+            assert infinite, (v, column)
+
+
+def test_paths_stored_infinity():
+    adds = [item for item in replay_adds("arith_paths") if item[0]]
+    for v in range(12):
+        for column in range(4):
+            kinds = set()
+            for _, row, d, _, _, accumulator, product in adds:
+                if row != v or d // 4 != column or (accumulator & 0x7FFFFFFF) != 0x7F800000:
+                    continue
+                if (product ^ accumulator) >> 31 and (product >> 23) & 0xFF not in (0, 0xFF):
+                    kinds.add("finite against")
+                if product == accumulator ^ 0x80000000:
+                    kinds.add("infinity against")
+            assert kinds == {"finite against", "infinity against"}, (v, column)
+
+
+def test_paths_match_depths():
+    events = gen_cases.read_beats(ROOT / "tests" / "cases" / "arith_paths.beats")
+    base = None
+    beats = []
+    reached = [set() for _ in range(3)]
+    for event in events:
+        if event[0] == "write":
+            base = event[2] & 0x1FFFF
+            continue
+        beats.append(event[1])
+        if len(beats) < 4:
+            continue
+        record = unpack_record(beats)
+        beats = []
+        row = (record.label - base) & 0x1FFFF
+        if row >= 12:
+            continue
+        integer, m = exp_parts(clamped_difference(record.z[row], record.lse))
+        if integer == 0:
+            reached[row // 4].add(("below", ((1 << 24) - m).bit_length()))
+        else:
+            reached[row // 4].add(("above", integer))
+    wanted = {("below", k) for k in range(1, 24)} | {("above", i) for i in range(1, 9)}
+    for r in range(3):
+        assert wanted <= reached[r], (r, sorted(wanted - reached[r]))
