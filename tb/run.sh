@@ -60,10 +60,13 @@ verilator_runs() {
   local binary=$build/verilator/Vwga_tb
   local stamp=$build/verilator/sources.sha256
   local sums
-  sums=$(grep -v '^#' tb/files.f | xargs sha256sum tb/files.f)
+  local options="--binary --timing -Wno-fatal -j 4 -CFLAGS -O0 --top-module wga_tb"
+  sums=$(echo "$options"; grep -v '^#' tb/files.f | xargs sha256sum tb/files.f)
   if [ ! -x "$binary" ] || [ "$sums" != "$(cat "$stamp" 2>/dev/null)" ]; then
-    echo "building the Verilator model, which takes several minutes"
-    if ! verilator --binary --timing -Wno-fatal -j 4 --top-module wga_tb -f tb/files.f \
+    # Build without C++ optimization: at the default level the bench's
+    # C++ took 33 minutes to compile, and the runs take seconds either way.
+    echo "building the Verilator model"
+    if ! verilator $options -f tb/files.f \
         -Mdir "$build/verilator" > "$build/logs/verilator_build.log" 2>&1; then
       failed=$((failed + ${#runs[@]}))
       echo "FAIL Verilator build, see $build/logs/verilator_build.log"
