@@ -70,7 +70,7 @@ column names the run record (in ``runs/``) that closed it.
      - resets run (a minimum core reset with stream_valid high at each beat
        position, no transfer accepted in reset, later slices match the
        model), framing run
-     - open: the reset_beats run fails on its framing count (signoff/pending)
+     - passed: resets and reset_beats runs, also from random start states (runs 08, 09)
    * - L3
      - After a reset a chunk with first = 0 added into unreset
        accumulators, and a record without first after a last added into the
@@ -92,7 +92,7 @@ column names the run record (in ``runs/``) that closed it.
        edge.
      - scan shift simulation through all 16 chains (lengths, first bit
        moves on the first shift edge), sign-off timing in ``shift``
-     - open: sign-off in shift passes at both levels (runs 03, 04); the scan shift simulation is not written yet
+     - passed: scan shift simulation of all 4 tile and 16 top chains, sign-off in shift at both levels (runs 03, 04, 09)
    * - L5
      - One reset synchronizer fed about 100 flops at the top, and one tile
        register fed 28 valid bits, against the limit of 24 loads.
@@ -102,7 +102,7 @@ column names the run record (in ``runs/``) that closed it.
        minimum reset lengths that cover it.
      - fan-out report after routing, resets run (minimum lengths from a
        random start state, alone and together)
-     - open: tile passes; five top registers drive up to 37 flop loads (run 05)
+     - passed: largest fan-out 24 at both levels after routing (run 09)
    * - L6
      - SLICE_BASE changed under records still in regeneration. This is
        O1's chunk-boundary case.
@@ -118,7 +118,7 @@ column names the run record (in ``runs/``) that closed it.
      - The flow's constraints leave scan_en free, and the sign-off modes
        set it by case analysis.
      - sign-off hold in ``shift`` at FF
-     - passed: sign-off hold in shift at FF, tile +5.8 ps, top +8.4 ps (runs 03, 04)
+     - passed: sign-off hold in shift at FF, tile +5.8 ps, top +7.4 ps (runs 03, 04, 09)
    * - B1
      - The plan gave 575 ps of logic a stage. LVT scan flops at SS with
        25 ps uncertainty and 5% OCV leave 546 ps, 520 ps behind a clock gate

@@ -518,7 +518,8 @@ The register port is a four-phase request/acknowledge handshake on cfg_clk:
 reg_rdata does not change while reg_ack is high, and it keeps its value until
 the next acknowledge or a cfg reset. With the core out of reset, reg_ack
 rises within 6 cfg_clk cycles after reg_req rises and falls within 6 cfg_clk
-cycles after reg_req falls.
+cycles after reg_req falls. For a request raised during a cfg reset, the 6
+cycles count from the end of that reset.
 
 The address is decoded on all 16 bits. No register has a side effect on read,
 and writes to read-only registers are ignored, so every access can be
@@ -660,6 +661,9 @@ Requests that meet
      - reg_ack and reg_rdata go to 0. A request still high after the reset
        is performed again and acknowledged. An access may thus be performed
        twice, which changes nothing.
+   * - A request is raised while cfg_rst_n is low and lowered before the
+       cfg reset ends.
+     - Nothing is performed, and reg_ack stays 0.
    * - Both resets arrive during an access.
      - As for each reset alone. A request still high is performed after both
        resets have ended, and it may have been performed once before as

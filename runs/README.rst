@@ -70,6 +70,24 @@ WNS and hold are at SS and FF after the stage reached.
      - 0
      - 0
      - 3,741.4 (top's own cells)
+   * - 09
+     - tile
+     - SIGNOFF PASS
+     - +20.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 1,718.8
+   * - 09
+     - top
+     - SIGNOFF PASS
+     - +31.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 3,736.5 (top's own cells)
    * - 05
      - both
      - own checks
@@ -81,4 +99,4 @@ WNS and hold are at SS and FF after the stage reached.
      - n/a
 
 Layout pictures: ``images/wga_tile_routed.png`` and
-``images/wga_top_routed.png`` (run 04).
+``images/wga_top_routed.png`` (the tile from run 06, the top from run 09).

@@ -15,17 +15,17 @@ wga_tile,timed_endpoints,9942
 wga_tile,wire_length_um,44618.4
 wga_top,bench_chunk_latency_cycles,22
 wga_top,bench_record_cycles,4
-wga_top,cell_area_um2,3741.4
+wga_top,cell_area_um2,3736.55
 wga_top,chunk_latency_spread_cycles,0
-wga_top,core_area_um2,45142.9
-wga_top,die_area_um2,46066.8
-wga_top,excepted_endpoints,4337
+wga_top,core_area_um2,45175.5
+wga_top,die_area_um2,46099.7
+wga_top,excepted_endpoints,4349
 wga_top,exceptions,11
-wga_top,hold_slack_ns,0.008354
+wga_top,hold_slack_ns,0.007366
 wga_top,max_delays_ns,10.714
 wga_top,period_ns,0.714
-wga_top,power_mw,91.53
-wga_top,setup_slack_ns,0.03768
-wga_top,synth_cells,20291
-wga_top,timed_endpoints,18666
-wga_top,wire_length_um,154345
+wga_top,power_mw,91.547
+wga_top,setup_slack_ns,0.031031
+wga_top,synth_cells,20519
+wga_top,timed_endpoints,18714
+wga_top,wire_length_um,151100
