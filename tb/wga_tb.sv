@@ -739,7 +739,10 @@ module wga_tb;
         0: begin
           if (reg_ack === 1'b1) begin
             read_data = reg_rdata;
+            // Count from the end of a cfg reset that the request was raised in.
             timed = timed && !core_window && core_epoch == raise_core_epoch;
+            if (cfg_release_edge > raise_edge)
+              raise_edge = cfg_release_edge;
             if (timed && cfg_edge - raise_edge > ACK_CYCLES)
               fail($sformatf("reg_ack rose %0d cfg_clk cycles after reg_req", cfg_edge - raise_edge));
             done_core_edge = core_edge;
