@@ -71,3 +71,11 @@ max = 32
 figure = "chunk_latency_spread_cycles"
 value = "bench_max_chunk_latency_cycles - bench_min_chunk_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: twelve tiles at their frozen outline, 5 um channels,
+# the control strip at the specification's 66% utilization of the top's own
+# routed cells and the drain strip (about 224.4 x 200.6 um, 45,022 um2), with
+# 1% for the site and row grid
+[[goal]]
+figure = "die_area_um2"
+max = 45500
