@@ -106,7 +106,7 @@ set control_density 0.66
 # Allow for what placement, the clock tree, hold repair and repair on the
 # global routes add to the cells, 16% as measured on this design through
 # routing, so that the routed strip meets its density.
-set repair_growth 0.20
+set repair_growth 0.16
 
 # Assign each cell by its module: a regeneration pipeline's to its own fence,
 # the drain aligner's to the drain strip, the rest to the control strip. The
