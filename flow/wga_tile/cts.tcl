@@ -27,7 +27,7 @@ estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 
-# Repair setup, then hold with a margin of 15 ps, since sign-off reads hold
+# Repair setup, then hold with a margin of 12 ps, since sign-off reads hold
 # about 2 ps worse than the flow, and a tile's boundary paths read a few ps
 # worse again in flat timing at the top. Inputs may change 40 ps before the mean edge, so each boundary
 # input needs about 80 ps of delay at FF. The platform bars the hold cells
@@ -36,7 +36,7 @@ report_clock_skew -digits 1
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -setup -setup_margin 10
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 12
 set_dont_use $hold_cells
 detailed_placement
 check_placement

@@ -25,7 +25,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 12
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
