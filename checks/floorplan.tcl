@@ -32,7 +32,8 @@ set limits {
   wga_tile {utilization 70.0 layer M6 chains 4}
   wga_top  {utilization 66.0 layer M7 chains 16}
 }
-set utilization_limit [dict get $limits $level utilization]
+set utilization_target [dict get $limits $level utilization]
+set utilization_tolerance [env_or FLOOR_UTILIZATION_TOLERANCE 2.0]
 set layer_limit [dict get $limits $level layer]
 set chain_count [dict get $limits $level chains]
 set aspect 1.5
@@ -153,12 +154,17 @@ proc check_pins {item patterns edge layers} {
 
 # Sum the standard cell area, taps included, whose origin lies in a box.
 # The taps' share is kept in ::tap_area.
+# Leave fill and decap cells out, which a routed layout holds
+proc is_fill {master} {
+  expr {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]}
+}
+
 proc cell_area_in {llx lly urx ury} {
   set area 0.0
   set ::tap_area 0.0
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [is_fill $master]} continue
     lassign [$inst getLocation] x y
     if {$x >= $llx && $x < $urx && $y >= $lly && $y < $ury} {
       set area [expr {$area + [master_area $master]}]
@@ -170,6 +176,17 @@ proc cell_area_in {llx lly urx ury} {
   return $area
 }
 
+# Hold utilization to the specification's figure, within a tolerance
+# for the row and site grid and the repair's growth, so that a core sized
+# far too large fails as well as one that is too full.
+proc target_text {} {
+  format "%.1f%% within %.1f points" $::utilization_target $::utilization_tolerance
+}
+
+proc near_target {utilization} {
+  expr {abs($utilization - $::utilization_target) <= $::utilization_tolerance}
+}
+
 # outline and utilization
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
@@ -177,14 +194,16 @@ if {$level eq "wga_tile"} {
   set cell_area [cell_area_in [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
   set all_area 0.0
   foreach inst [$block getInsts] {
-    set all_area [expr {$all_area + [master_area [$inst getMaster]]}]
+    if {![is_fill [$inst getMaster]]} {
+      set all_area [expr {$all_area + [master_area [$inst getMaster]]}]
+    }
   }
   if {$all_area > $cell_area} {
     result "cells outside the core" [format "%.2f um2" [area_microns [expr {$all_area - $cell_area}]]] "none" 0
   }
   set utilization [expr {100.0 * $cell_area / [$core area]}]
   result "utilization" [format "%.1f%% (%.1f of %.1f um2, taps %.1f)" $utilization [area_microns $cell_area] \
-    [area_microns [$core area]] [area_microns $::tap_area]] "at most $utilization_limit%" [expr {$utilization <= $utilization_limit}]
+    [area_microns [$core area]] [area_microns $::tap_area]] [target_text] [near_target $utilization]
   set ratio [expr {$die_height / $die_width}]
   result "outline" [format "%.3f x %.3f um, %.3f:1" $die_width $die_height $ratio] \
     "$aspect:1 taller than wide, within [expr {100 * $aspect_tolerance}]%" \
@@ -253,7 +272,7 @@ if {$level eq "wga_top"} {
   result "control strip utilization" [format "%.1f%% (%.1f of %.1f um2, taps %.1f, %.2f um wide)" $utilization \
     [area_microns $strip_cells] [area_microns $strip_area] [area_microns $::tap_area] \
     [microns [expr {$control_east - [$core xMin]}]]] \
-    "at most $utilization_limit%" [expr {$utilization <= $utilization_limit}]
+    [target_text] [near_target $utilization]
   set drain_area [expr {double([$core xMax] - $drain_west) * [$core dy]}]
   set drain_cells [cell_area_in $drain_west [$core yMin] [$core xMax] [$core yMax]]
   result "drain strip utilization" [format "%.1f%% (%.1f of %.1f um2, %.2f um wide)" \
