@@ -170,7 +170,7 @@ model-test:
 	  python3 -m pytest -q -p no:cacheprovider tests/test_model.py && python3 model/gen_cases.py --check)
 
 # testbench on the RTL, each level in its own sign-off folder
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,mutants,coverage
 bench-tile:
 	@$(call run,bench-tile,$(BUILD)/signoff/wga_tile.bench.log,\
 	  signoff run signoff/wga_tile.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/wga_tile.bench)
