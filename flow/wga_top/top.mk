@@ -92,15 +92,22 @@ signoff-top: $(TOP)/1_synth.v $(TOP_FINAL) $(TILE)/6_final.gds $(TILE_VIEWS)
 	  echo "signoff-top: waiting for another sign-off to end"; sleep 60; done
 	@$(call run,signoff-top,$(BUILD)/signoff/wga_top.log,signoff run -j $(THREADS) signoff/wga_top.toml)
 
-# layout pictures
-$(TOP)/place.png: $(TOP)/3_place.def flow/wga_top/image.tcl $(TILE_VIEWS)
-	@$(call run,image-top,$(TOP)/logs/place_image.log,\
-	  QT_QPA_PLATFORM=offscreen TILE_LEF=$(ABSTRACT)/wga_tile.lef \
-	  IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) \
-	  $(OPENROAD) -no_init -exit flow/wga_top/image.tcl)
+# layout pictures, each kept under 300 KB
+image = $(call run,$(1),$(2),QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(4)" \
+  IMAGE_DEF=$(abspath $(3)) IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=$(5) \
+  $(OPENROAD) -no_init -exit flow/image.tcl)
 
-$(TOP)/final.png: $(TOP)/6_final.def flow/wga_top/image.tcl $(TILE_VIEWS)
-	@$(call run,image-final-top,$(TOP)/logs/final_image.log,\
-	  QT_QPA_PLATFORM=offscreen TILE_LEF=$(ABSTRACT)/wga_tile.lef \
-	  IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) \
-	  $(OPENROAD) -no_init -exit flow/wga_top/image.tcl)
+$(TOP)/place.png: $(TOP)/3_place.def flow/image.tcl $(TILE_VIEWS)
+	@$(call image,image-top,$(TOP)/logs/place_image.log,$<,$(ABSTRACT)/wga_tile.lef,0.4)
+
+$(TOP)/final.png: $(TOP)/6_final.def flow/image.tcl $(TILE_VIEWS)
+	@$(call image,image-final-top,$(TOP)/logs/final_image.log,$<,$(ABSTRACT)/wga_tile.lef,0.4)
+
+$(TILE)/final.png: $(TILE)/6_final.def flow/image.tcl
+	@$(call image,image-final-tile,$(TILE)/logs/final_image.log,$<,,0.16)
+
+# Copy both routed pictures into the run records
+.PHONY: images
+images: $(TILE)/final.png $(TOP)/final.png
+	cp $(TILE)/final.png runs/images/wga_tile_routed.png
+	cp $(TOP)/final.png runs/images/wga_top_routed.png
