@@ -92,13 +92,56 @@ check-vt-share-top: $(CHECK_TOP_LAYOUT) $(TILE_ABSTRACT_LEF)
 	  VT_LEVEL=wga_top VT_DESIGN=$< VT_MACRO_LEFS=$(TILE_ABSTRACT_LEF) VT_SLVT_LIMIT=$(VT_SLVT_LIMIT) \
 	  $(call check_tool,$<) checks/vt_share.tcl)
 
-# Four-state run of the top from both resets. XPROP_ARGS takes plusargs,
-# such as +unknown_input=core_rst_n to see the check fail.
+# Four-state runs from an unknown start through the specified resets: the
+# top's RTL, and each level's synthesized and routed netlist with the kit's
+# cell models. The top runs take the tile netlist of the same stage.
+# XPROP_ARGS takes plusargs for the top runs, such as
+# +unknown_input=core_rst_n to see the check fail, and XPROP_TILE_ARGS for
+# the tile runs.
+XPROP := $(BUILD)/xprop
 XPROP_FILES := $(TOP_RTL) tb/models/ICGx1_ASAP7_75t_R.sv checks/xprop/wga_xprop_tb.sv
+XPROP_KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+XPROP_OWN_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv
 XPROP_ARGS ?=
-check-xprop: $(XPROP_FILES)
+XPROP_TILE_ARGS ?=
+XPROP_TILE_SYNTH ?= $(TILE)/1_synth.v
+XPROP_TOP_SYNTH ?= $(TOP)/1_synth.v
+XPROP_TILE_FINAL ?= $(CHECK_TILE_NETLIST)
+XPROP_TOP_FINAL ?= $(CHECK_TOP_NETLIST)
+
+# Run one testbench on netlists, the level's own last.
+# $(call xprop_netlist,NAME,TESTBENCH,NETLISTS,PLUSARGS)
+xprop_netlist = python3 checks/xprop/cell_models.py --check $(1) --models $(XPROP_KIT_MODELS) \
+    --own $(XPROP_OWN_MODELS) --out $(XPROP)/$(1)/cell_models.v && \
+  $(call SIM_NETLIST,$(2),$(XPROP)/$(1)/cell_models.v $(XPROP_OWN_MODELS) $(3) rtl/wga_pkg.sv \
+    checks/xprop/$(2).sv,+check=$(1) +design=$(lastword $(3)) $(4))
+
+.PHONY: check-xprop-rtl check-xprop-tile check-xprop-top check-xprop-tile-final check-xprop-top-final
+check-xprop: check-xprop-rtl check-xprop-tile check-xprop-top check-xprop-tile-final check-xprop-top-final
+
+check-xprop-rtl: $(XPROP_FILES)
 	@$(if $(value SIM),,$(error check-xprop: SIM is not set in tools/tools.mk))
 	@$(call run_check,xprop,$(call SIM,wga_xprop_tb,$(XPROP_FILES),$(XPROP_ARGS)))
+
+check-xprop-tile: $(XPROP_TILE_SYNTH) checks/xprop/wga_tile_xprop_tb.sv checks/xprop/cell_models.py
+	@$(if $(value SIM_NETLIST),,$(error check-xprop: SIM_NETLIST is not set in tools/tools.mk))
+	@$(call run_check,xprop_wga_tile,\
+	  $(call xprop_netlist,xprop_wga_tile,wga_tile_xprop_tb,$(XPROP_TILE_SYNTH),$(XPROP_TILE_ARGS)))
+
+check-xprop-top: $(XPROP_TOP_SYNTH) $(XPROP_TILE_SYNTH) checks/xprop/wga_xprop_tb.sv checks/xprop/cell_models.py
+	@$(if $(value SIM_NETLIST),,$(error check-xprop: SIM_NETLIST is not set in tools/tools.mk))
+	@$(call run_check,xprop_wga_top,\
+	  $(call xprop_netlist,xprop_wga_top,wga_xprop_tb,$(XPROP_TILE_SYNTH) $(XPROP_TOP_SYNTH),$(XPROP_ARGS)))
+
+check-xprop-tile-final: $(XPROP_TILE_FINAL) checks/xprop/wga_tile_xprop_tb.sv checks/xprop/cell_models.py
+	@$(if $(value SIM_NETLIST),,$(error check-xprop: SIM_NETLIST is not set in tools/tools.mk))
+	@$(call run_check,xprop_wga_tile_final,\
+	  $(call xprop_netlist,xprop_wga_tile_final,wga_tile_xprop_tb,$(XPROP_TILE_FINAL),$(XPROP_TILE_ARGS)))
+
+check-xprop-top-final: $(XPROP_TOP_FINAL) $(XPROP_TILE_FINAL) checks/xprop/wga_xprop_tb.sv checks/xprop/cell_models.py
+	@$(if $(value SIM_NETLIST),,$(error check-xprop: SIM_NETLIST is not set in tools/tools.mk))
+	@$(call run_check,xprop_wga_top_final,\
+	  $(call xprop_netlist,xprop_wga_top_final,wga_xprop_tb,$(XPROP_TILE_FINAL) $(XPROP_TOP_FINAL),$(XPROP_ARGS)))
 
 # Flat timing of the top with every tile inside it, from the routed
 # netlists and their extracted parasitics, in both modes.

@@ -1,4 +1,4 @@
-// Four-state reset check
+// Four-state reset check of the top
 module wga_xprop_tb;
   timeunit 1ps;
   timeprecision 1ps;
@@ -8,50 +8,62 @@ module wga_xprop_tb;
   localparam time CORE_HALF = 357;
   localparam time CFG_HALF = 2500;
   localparam time CFG_START = 1111;
+  localparam time CORE_LAUNCH = 100;
+  localparam time CFG_LAUNCH = 300;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int CFG_RESET_CYCLES = 4;
   localparam int IDLE_CYCLES = 16;
   localparam int CHECK_CYCLES = 64;
+  localparam int RUN_LIMIT = 1000;
+
+  // reset orders, each on its own copy of the design
+  localparam int ORDERS = 2;
+  localparam int TOGETHER = 0;
+  localparam int CORE_LAST = 1;
+  localparam string ORDER_NAMES [ORDERS] = '{"together", "core last"};
 
   logic                   core_clk;
-  logic                   core_rst_n;
   logic                   cfg_clk;
-  logic                   cfg_rst_n;
+  logic                   core_rst_n [ORDERS];
+  logic                   cfg_rst_n [ORDERS];
   logic                   stream_valid;
   logic [BEAT_W-1:0]      stream_data;
-  logic                   stream_ready;
-  logic                   drain_valid;
-  logic [3*FP32_W-1:0]    drain_data;
   logic                   reg_req;
   logic                   reg_write;
   logic [15:0]            reg_addr;
   logic [31:0]            reg_wdata;
-  logic                   reg_ack;
-  logic [31:0]            reg_rdata;
   logic                   scan_en;
   logic [SCAN_CHAINS-1:0] scan_in;
-  logic [SCAN_CHAINS-1:0] scan_out;
 
-  wga_top dut (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .cfg_clk      (cfg_clk),
-    .cfg_rst_n    (cfg_rst_n),
-    .stream_valid (stream_valid),
-    .stream_data  (stream_data),
-    .stream_ready (stream_ready),
-    .drain_valid  (drain_valid),
-    .drain_data   (drain_data),
-    .reg_req      (reg_req),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out)
-  );
+  logic                   stream_ready [ORDERS];
+  logic                   drain_valid [ORDERS];
+  logic [3*FP32_W-1:0]    drain_data [ORDERS];
+  logic                   reg_ack [ORDERS];
+  logic [31:0]            reg_rdata [ORDERS];
+  logic [SCAN_CHAINS-1:0] scan_out [ORDERS];
+
+  for (genvar order = 0; order < ORDERS; order++) begin : g_order
+    wga_top dut (
+      .core_clk     (core_clk),
+      .core_rst_n   (core_rst_n[order]),
+      .cfg_clk      (cfg_clk),
+      .cfg_rst_n    (cfg_rst_n[order]),
+      .stream_valid (stream_valid),
+      .stream_data  (stream_data),
+      .stream_ready (stream_ready[order]),
+      .drain_valid  (drain_valid[order]),
+      .drain_data   (drain_data[order]),
+      .reg_req      (reg_req),
+      .reg_write    (reg_write),
+      .reg_addr     (reg_addr),
+      .reg_wdata    (reg_wdata),
+      .reg_ack      (reg_ack[order]),
+      .reg_rdata    (reg_rdata[order]),
+      .scan_en      (scan_en),
+      .scan_in      (scan_in),
+      .scan_out     (scan_out[order])
+    );
+  end
 
   // clocks, asynchronous to each other
   initial begin
@@ -65,114 +77,202 @@ module wga_xprop_tb;
     forever #CFG_HALF cfg_clk = ~cfg_clk;
   end
 
-  // Hold every input idle. An input named by +unknown_input= is driven
-  // unknown instead, to show that the check catches it.
+  // run settings
+  string check_name = "xprop";
+  string design_name = "RTL";
   string unknown_input;
+  int core_reset_cycles = CORE_RESET_CYCLES;
+  int cfg_reset_cycles = CFG_RESET_CYCLES;
 
   initial begin
+    void'($value$plusargs("check=%s", check_name));
+    void'($value$plusargs("design=%s", design_name));
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    void'($value$plusargs("cfg_reset_cycles=%d", cfg_reset_cycles));
+    $display("%s: wga_top from %s, all state unknown at the start", check_name, design_name);
+  end
+
+  // Hold every input idle. The data buses are unknown, because the host
+  // need not drive them while valid or the request is low. An input named
+  // by +unknown_input= is driven unknown instead, to show that the check
+  // catches it.
+  initial begin
     stream_valid = 1'b0;
-    stream_data = '0;
+    stream_data = 'x;
     reg_req = 1'b0;
-    reg_write = 1'b0;
-    reg_addr = '0;
-    reg_wdata = '0;
+    reg_write = 1'bx;
+    reg_addr = 'x;
+    reg_wdata = 'x;
     scan_en = 1'b0;
     scan_in = '0;
     if ($value$plusargs("unknown_input=%s", unknown_input)) begin
-      $display("xprop: driving %s unknown", unknown_input);
+      $display("%s: driving %s unknown", check_name, unknown_input);
       case (unknown_input)
         "stream_valid": stream_valid = 1'bx;
-        "stream_data": begin
-          stream_valid = 1'b1;
-          stream_data = 'x;
-        end
+        "stream_data": stream_valid = 1'b1;
         "reg_req": reg_req = 1'bx;
         "scan_en": scan_en = 1'bx;
         "core_rst_n": ;
         default: begin
-          $error("xprop: no input %s to drive unknown", unknown_input);
-          $display("CHECK xprop FAIL: unknown plusarg value %s", unknown_input);
+          $error("%s: no input %s to drive unknown", check_name, unknown_input);
+          $display("CHECK %s FAIL: unknown plusarg value %s", check_name, unknown_input);
           $finish;
         end
       endcase
     end
   end
 
-  // resets of their minimum lengths, asserted together
-  logic core_released;
-  logic cfg_released;
+  // Together: both resets are asserted from the start and each is
+  // released after its own length, by default its minimum, so core_rst_n
+  // rises first. Core last: cfg_rst_n alone from the start, and core_rst_n
+  // asserted after three cfg_clk cycles, so that it rises last.
+  logic core_released [ORDERS];
+  logic cfg_released [ORDERS];
+
+  task automatic release_core(int order);
+    repeat (core_reset_cycles) @(posedge core_clk);
+    #CORE_LAUNCH;
+    core_rst_n[order] = (unknown_input == "core_rst_n") ? 1'bx : 1'b1;
+    core_released[order] = 1'b1;
+    $display("%s: %s: core reset released at %0t ps after %0d core_clk cycles", check_name,
+      ORDER_NAMES[order], $time, core_reset_cycles);
+  endtask
+
+  task automatic release_cfg(int order);
+    repeat (cfg_reset_cycles) @(posedge cfg_clk);
+    #CFG_LAUNCH;
+    cfg_rst_n[order] = 1'b1;
+    cfg_released[order] = 1'b1;
+    $display("%s: %s: cfg reset released at %0t ps after %0d cfg_clk cycles", check_name,
+      ORDER_NAMES[order], $time, cfg_reset_cycles);
+  endtask
 
   initial begin
-    core_rst_n = 1'b0;
-    core_released = 1'b0;
-    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-    #100;
-    core_rst_n = (unknown_input == "core_rst_n") ? 1'bx : 1'b1;
-    core_released = 1'b1;
-    $display("xprop: core reset released at %0t ps after %0d core_clk cycles", $time, CORE_RESET_CYCLES);
-  end
-
-  initial begin
-    cfg_rst_n = 1'b0;
-    cfg_released = 1'b0;
-    repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
-    #300;
-    cfg_rst_n = 1'b1;
-    cfg_released = 1'b1;
-    $display("xprop: cfg reset released at %0t ps after %0d cfg_clk cycles", $time, CFG_RESET_CYCLES);
-  end
-
-  // count unknown samples of each control output
-  int unknown_ready;
-  int unknown_drain_valid;
-  int unknown_drain_data;
-  int nonzero_drain_data;
-  int unknown_ack;
-  int unknown_rdata;
-
-  // Report the first bad sample of one output.
-  task automatic note(input string name, inout int count, input logic bad, input string value);
-    if (bad) begin
-      if (count == 0) begin
-        $display("xprop: %s is %s at %0t ps", name, value, $time);
+    core_rst_n = '{ORDERS{1'b0}};
+    cfg_rst_n = '{ORDERS{1'b0}};
+    core_released = '{ORDERS{1'b0}};
+    cfg_released = '{ORDERS{1'b0}};
+    core_rst_n[CORE_LAST] = 1'b1;
+    fork
+      release_core(TOGETHER);
+      release_cfg(TOGETHER);
+      release_cfg(CORE_LAST);
+      begin
+        repeat (3) @(posedge cfg_clk);
+        @(posedge core_clk);
+        #CORE_LAUNCH;
+        core_rst_n[CORE_LAST] = 1'b0;
+        $display("%s: %s: core reset asserted at %0t ps", check_name, ORDER_NAMES[CORE_LAST], $time);
+        release_core(CORE_LAST);
       end
-      count++;
+    join
+  end
+
+  // Each output is sampled from the release of its domain's reset, and must
+  // never be unknown. After both resets and the idle cycles it must also
+  // hold its idle value.
+  localparam int OUTPUTS = 5;
+  localparam string NAMES [OUTPUTS] = '{"stream_ready", "drain_valid", "drain_data", "reg_ack", "reg_rdata"};
+
+  int samples [ORDERS][OUTPUTS];
+  int unknown [ORDERS][OUTPUTS];
+  int held [ORDERS][OUTPUTS];
+  int wrong [ORDERS][OUTPUTS];
+  string last [ORDERS][OUTPUTS];
+  int settled_cycles [ORDERS];
+
+  // Count one sample, and report the first bad one of each output.
+  task automatic note(int order, int index, logic released, logic settled, logic is_unknown,
+                      logic is_idle, string value);
+    if (!released) begin
+      return;
+    end
+    samples[order][index]++;
+    last[order][index] = value;
+    if (is_unknown) begin
+      if (unknown[order][index] == 0) begin
+        $display("%s: %s: %s is %s at %0t ps", check_name, ORDER_NAMES[order], NAMES[index], value,
+          $time);
+      end
+      unknown[order][index]++;
+    end
+    if (settled) begin
+      held[order][index]++;
+      if (!is_idle) begin
+        if (wrong[order][index] == 0) begin
+          $display("%s: %s: %s is %s at %0t ps, not its idle value", check_name, ORDER_NAMES[order],
+            NAMES[index], value, $time);
+        end
+        wrong[order][index]++;
+      end
+    end
+  endtask
+
+  // Sample one copy of the design.
+  task automatic sample(int order);
+    logic core = core_released[order];
+    logic cfg = cfg_released[order];
+    logic settled = settled_cycles[order] >= IDLE_CYCLES;
+
+    note(order, 0, core, settled, $isunknown(stream_ready[order]), stream_ready[order] === 1'b1,
+      $sformatf("%b", stream_ready[order]));
+    note(order, 1, core, settled, $isunknown(drain_valid[order]), drain_valid[order] === 1'b0,
+      $sformatf("%b", drain_valid[order]));
+    note(order, 2, core, settled, $isunknown(drain_data[order]), drain_data[order] === '0,
+      $sformatf("%h", drain_data[order]));
+    note(order, 3, cfg, settled, $isunknown(reg_ack[order]), reg_ack[order] === 1'b0,
+      $sformatf("%b", reg_ack[order]));
+    note(order, 4, cfg, settled, $isunknown(reg_rdata[order]), reg_rdata[order] === '0,
+      $sformatf("%h", reg_rdata[order]));
+    if (core && cfg && settled_cycles[order] < IDLE_CYCLES + CHECK_CYCLES) begin
+      if (settled_cycles[order] == IDLE_CYCLES) begin
+        $display("%s: %s: checking idle values from %0t ps", check_name, ORDER_NAMES[order], $time);
+      end
+      settled_cycles[order]++;
     end
   endtask
 
   initial begin
-    wait (core_released && cfg_released);
-    repeat (IDLE_CYCLES) @(posedge core_clk);
-    $display("xprop: checking outputs for %0d core_clk cycles from %0t ps", CHECK_CYCLES, $time);
-    repeat (CHECK_CYCLES) begin
+    int total;
+    bit done;
+
+    done = 1'b0;
+    for (int cycle = 0; cycle < RUN_LIMIT && !done; cycle++) begin
       @(negedge core_clk);
-      note("stream_ready", unknown_ready, $isunknown(stream_ready), $sformatf("%b", stream_ready));
-      note("drain_valid", unknown_drain_valid, $isunknown(drain_valid), $sformatf("%b", drain_valid));
-      note("drain_data", unknown_drain_data, $isunknown(drain_data), $sformatf("%h", drain_data));
-      note("idle drain_data", nonzero_drain_data, drain_valid === 1'b0 && drain_data !== '0,
-        $sformatf("%h", drain_data));
-      note("reg_ack", unknown_ack, $isunknown(reg_ack), $sformatf("%b", reg_ack));
-      note("reg_rdata", unknown_rdata, $isunknown(reg_rdata), $sformatf("%h", reg_rdata));
+      done = 1'b1;
+      for (int order = 0; order < ORDERS; order++) begin
+        if (settled_cycles[order] < IDLE_CYCLES + CHECK_CYCLES) begin
+          sample(order);
+          done = 1'b0;
+        end
+      end
     end
 
     // table
     $display("");
-    $display("%16s %8s %8s  %s", "output", "samples", "bad", "last value");
-    $display("%16s %8d %8d  %b", "stream_ready", CHECK_CYCLES, unknown_ready, stream_ready);
-    $display("%16s %8d %8d  %b", "drain_valid", CHECK_CYCLES, unknown_drain_valid, drain_valid);
-    $display("%16s %8d %8d  %h", "drain_data", CHECK_CYCLES, unknown_drain_data, drain_data);
-    $display("%16s %8d %8d  %h", "idle drain_data", CHECK_CYCLES, nonzero_drain_data, drain_data);
-    $display("%16s %8d %8d  %b", "reg_ack", CHECK_CYCLES, unknown_ack, reg_ack);
-    $display("%16s %8d %8d  %h", "reg_rdata", CHECK_CYCLES, unknown_rdata, reg_rdata);
+    $display("%10s %14s %8s %8s %8s %8s  %s", "order", "output", "samples", "unknown", "idle", "not idle",
+      "last value");
+    total = 0;
+    for (int order = 0; order < ORDERS; order++) begin
+      for (int index = 0; index < OUTPUTS; index++) begin
+        $display("%10s %14s %8d %8d %8d %8d  %s", ORDER_NAMES[order], NAMES[index],
+          samples[order][index], unknown[order][index], held[order][index], wrong[order][index],
+          last[order][index]);
+        total += unknown[order][index] + wrong[order][index];
+        if (held[order][index] != CHECK_CYCLES) begin
+          total++;
+        end
+      end
+    end
     $display("");
 
     // verdict
-    if (unknown_ready + unknown_drain_valid + unknown_drain_data + nonzero_drain_data + unknown_ack + unknown_rdata) begin
-      $error("xprop: control outputs unknown after reset");
-      $display("CHECK xprop FAIL: %0d unknown or nonzero idle samples after both resets",
-        unknown_ready + unknown_drain_valid + unknown_drain_data + nonzero_drain_data + unknown_ack + unknown_rdata);
+    if (total) begin
+      $error("%s: control outputs unknown or not idle after reset", check_name);
+      $display("CHECK %s FAIL: %0d unknown or not idle samples after both resets (%s)", check_name, total,
+        design_name);
     end else begin
-      $display("CHECK xprop PASS");
+      $display("CHECK %s PASS", check_name);
     end
     $finish;
   end
