@@ -109,12 +109,15 @@ XPROP_TOP_SYNTH ?= $(TOP)/1_synth.v
 XPROP_TILE_FINAL ?= $(CHECK_TILE_NETLIST)
 XPROP_TOP_FINAL ?= $(CHECK_TOP_NETLIST)
 
-# Run one testbench on netlists, the level's own last.
+# Run one testbench on netlists.
 # $(call xprop_netlist,NAME,TESTBENCH,NETLISTS,PLUSARGS)
+xprop_empty :=
+xprop_space := $(xprop_empty) $(xprop_empty)
+xprop_comma := ,
 xprop_netlist = python3 checks/xprop/cell_models.py --check $(1) --models $(XPROP_KIT_MODELS) \
     --own $(XPROP_OWN_MODELS) --out $(XPROP)/$(1)/cell_models.v && \
   $(call SIM_NETLIST,$(2),$(XPROP)/$(1)/cell_models.v $(XPROP_OWN_MODELS) $(3) rtl/wga_pkg.sv \
-    checks/xprop/$(2).sv,+check=$(1) +design=$(lastword $(3)) $(4))
+    checks/xprop/$(2).sv,+check=$(1) +design=$(subst $(xprop_space),$(xprop_comma),$(strip $(3))) $(4))
 
 .PHONY: check-xprop-rtl check-xprop-tile check-xprop-top check-xprop-tile-final check-xprop-top-final
 check-xprop: check-xprop-rtl check-xprop-tile check-xprop-top check-xprop-tile-final check-xprop-top-final

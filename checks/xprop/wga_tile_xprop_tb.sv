@@ -59,7 +59,7 @@ module wga_tile_xprop_tb;
     void'($value$plusargs("check=%s", check_name));
     void'($value$plusargs("design=%s", design_name));
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
-    $display("%s: wga_tile from %s, all state unknown at the start", check_name, design_name);
+    $display("%s: wga_tile from %s, with all state unknown", check_name, design_name);
   end
 
   // Drive the inputs as the top's reset leaves them. g and h are data
@@ -77,7 +77,7 @@ module wga_tile_xprop_tb;
     scan_in = '0;
     if ($value$plusargs("unknown_input=%s", unknown_input)) begin
       $display("%s: driving %s unknown", check_name, unknown_input);
-      if (!(unknown_input inside {"rst_in", "ctl_in", "drain_in", "scan_en"})) begin
+      if (!(unknown_input inside {"rst_in", "ctl_in", "drain_in", "scan_en", "g_in"})) begin
         $error("%s: no input %s to drive unknown", check_name, unknown_input);
         $display("CHECK %s FAIL: unknown plusarg value %s", check_name, unknown_input);
         $finish;
@@ -135,6 +135,57 @@ module wga_tile_xprop_tb;
     end
   endtask
 
+  // First token: one token that starts and ends a chunk, while every
+  // accumulator still holds its unknown power-up state, then the drain of
+  // the tile's own words. The drain word must be known while it is valid.
+  localparam int TOKEN_CYCLES = 150;
+  localparam int OWN_WORDS = LANES * STEPS;
+
+  int token_samples;
+  int token_unknown;
+  int token_words;
+  int token_unknown_words;
+  longint unsigned token_sum;
+
+  task automatic first_token();
+    $display("%s: first token from %0t ps", check_name, $time);
+    @(posedge core_clk);
+    #LAUNCH;
+    g_in = (unknown_input == "g_in") ? 'x : {16'h3F80, 16'hBF22, 16'h3EBC, 16'h4000};
+    for (int step = 0; step < STEPS; step++) begin
+      ctl_in = {1'b1, 1'b1, 2'(step), 1'b1};
+      h_in = {16'h3F80, 16'h4040, 16'hC000, 16'h3F00 + 16'(step)};
+      @(posedge core_clk);
+      #LAUNCH;
+    end
+    ctl_in = '0;
+    g_in = 'x;
+    h_in = 'x;
+
+    // sample the drain
+    for (int cycle = 0; cycle < TOKEN_CYCLES; cycle++) begin
+      @(negedge core_clk);
+      token_samples++;
+      if ($isunknown({rst_out, ctl_out, drain_out[FP32_W]})) begin
+        if (token_unknown == 0) begin
+          $display("%s: first token: rst_out %b, ctl_out %b, drain_out[32] %b at %0t ps", check_name, rst_out,
+            ctl_out, drain_out[FP32_W], $time);
+        end
+        token_unknown++;
+      end
+      if (drain_out[FP32_W] === 1'b1) begin
+        token_words++;
+        token_sum = token_sum * 31 + drain_out[FP32_W-1:0];
+        if ($isunknown(drain_out[FP32_W-1:0])) begin
+          if (token_unknown_words == 0) begin
+            $display("%s: first token: drain word %h at %0t ps", check_name, drain_out[FP32_W-1:0], $time);
+          end
+          token_unknown_words++;
+        end
+      end
+    end
+  endtask
+
   initial begin
     int total;
 
@@ -154,6 +205,8 @@ module wga_tile_xprop_tb;
         $sformatf("%b", drain_out[FP32_W]));
     end
 
+    first_token();
+
     // table
     $display("");
     $display("%14s %8s %8s %8s %8s  %s", "output", "samples", "unknown", "idle", "not idle", "last value");
@@ -164,11 +217,20 @@ module wga_tile_xprop_tb;
       total += unknown[index] + wrong[index];
     end
     $display("");
+    $display("%14s %8s %8s %8s %8s  %s", "first token", "samples", "unknown", "words", "unknown", "word sum");
+    $display("%14s %8d %8d %8d %8d  %h", "", token_samples, token_unknown, token_words, token_unknown_words,
+      token_sum);
+    $display("");
+    total += token_unknown + token_unknown_words;
+    if (token_words != OWN_WORDS) begin
+      $display("%s: first token: drain_out[32] high for %0d cycles, not %0d", check_name, token_words, OWN_WORDS);
+      total++;
+    end
 
     // verdict
     if (total) begin
-      $error("%s: control outputs unknown or not idle after reset", check_name);
-      $display("CHECK %s FAIL: %0d unknown or not idle samples after rst_in (%s)", check_name, total,
+      $error("%s: outputs unknown or wrong after reset", check_name);
+      $display("CHECK %s FAIL: %0d unknown, not idle or missed samples after rst_in (%s)", check_name, total,
         design_name);
     end else begin
       $display("CHECK %s PASS", check_name);

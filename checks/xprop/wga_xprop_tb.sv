@@ -89,7 +89,7 @@ module wga_xprop_tb;
     void'($value$plusargs("design=%s", design_name));
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     void'($value$plusargs("cfg_reset_cycles=%d", cfg_reset_cycles));
-    $display("%s: wga_top from %s, all state unknown at the start", check_name, design_name);
+    $display("%s: wga_top from %s, with all state unknown", check_name, design_name);
   end
 
   // Hold every input idle. The data buses are unknown, because the host
@@ -112,7 +112,7 @@ module wga_xprop_tb;
         "stream_data": stream_valid = 1'b1;
         "reg_req": reg_req = 1'bx;
         "scan_en": scan_en = 1'bx;
-        "core_rst_n": ;
+        "core_rst_n", "reg_wdata": ;
         default: begin
           $error("%s: no input %s to drive unknown", check_name, unknown_input);
           $display("CHECK %s FAIL: unknown plusarg value %s", check_name, unknown_input);
@@ -232,6 +232,159 @@ module wga_xprop_tb;
     end
   endtask
 
+  // First use: a SLICE_BASE write, one record that ends a chunk, and a read
+  // of every register, while the datapath registers still hold their
+  // unknown power-up state. Both copies take the same inputs.
+  localparam int ACK_TIMEOUT = 20;
+  localparam int DRAIN_CYCLES = 160;
+  localparam int LABEL = 5;
+  localparam logic [31:0] ID_VALUE = 32'h5747_0100 + LANES;
+  localparam logic [FP32_W-1:0] LOGIT = 32'hBF80_0000;
+  localparam logic [FP32_W-1:0] LSE = 32'h0000_0000;
+
+  int use_samples [ORDERS];
+  int use_unknown [ORDERS];
+  int use_words [ORDERS];
+  int use_unknown_words [ORDERS];
+  int use_misses [ORDERS];
+  longint unsigned use_sum [ORDERS];
+  bit use_running;
+
+  // Report the first of each kind of miss.
+  task automatic miss(int order, string message);
+    if (use_misses[order] == 0) begin
+      $display("%s: %s: first use: %s at %0t ps", check_name, ORDER_NAMES[order], message, $time);
+    end
+    use_misses[order]++;
+  endtask
+
+  // Wait for reg_ack of every copy to reach a level.
+  task automatic wait_ack(logic level);
+    for (int cycle = 0; cycle < ACK_TIMEOUT; cycle++) begin
+      bit all;
+
+      @(posedge cfg_clk);
+      #CFG_LAUNCH;
+      all = 1'b1;
+      for (int order = 0; order < ORDERS; order++) begin
+        all &= reg_ack[order] === level;
+      end
+      if (all) begin
+        return;
+      end
+    end
+    for (int order = 0; order < ORDERS; order++) begin
+      if (reg_ack[order] !== level) begin
+        miss(order, $sformatf("reg_ack not %b within %0d cfg_clk cycles", level, ACK_TIMEOUT));
+      end
+    end
+  endtask
+
+  // One register access on both copies, with the read data it must return.
+  task automatic access(logic write, logic [15:0] address, logic [31:0] data, logic [31:0] expected);
+    @(posedge cfg_clk);
+    #CFG_LAUNCH;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = (unknown_input == "reg_wdata") ? 'x : data;
+    reg_req = 1'b1;
+    wait_ack(1'b1);
+    for (int order = 0; order < ORDERS; order++) begin
+      if (reg_ack[order] === 1'b1 && reg_rdata[order] !== expected) begin
+        miss(order, $sformatf("address %h returned %h, not %h", address, reg_rdata[order], expected));
+      end
+    end
+    $display("%s: first use: %s %h, reg_rdata %h and %h", check_name, write ? "write" : "read", address,
+      reg_rdata[TOGETHER], reg_rdata[CORE_LAST]);
+    reg_req = 1'b0;
+    reg_write = 1'bx;
+    reg_addr = 'x;
+    reg_wdata = 'x;
+    wait_ack(1'b0);
+  endtask
+
+  // Send one record that starts and ends a chunk.
+  task automatic send_record();
+    logic [BF16_W-1:0] hidden [4*TILE_COLS];
+    logic [BEAT_W-1:0] beat;
+
+    for (int index = 0; index < 4 * TILE_COLS; index++) begin
+      hidden[index] = 16'h3F80 + 16'(index * 16);
+    end
+    @(posedge core_clk);
+    #CORE_LAUNCH;
+    for (int number = 0; number < BEATS; number++) begin
+      if (number == 0) begin
+        beat = {1'b1, 28'd0, hidden[0], 1'b1, 1'b1, LABEL_W'(LABEL), LSE, LOGIT, LOGIT, LOGIT};
+      end else begin
+        beat = {1'b0, 15'd0, hidden[5*number], hidden[5*number-1], hidden[5*number-2], hidden[5*number-3],
+          hidden[5*number-4], LOGIT, LOGIT, LOGIT};
+      end
+      stream_valid = 1'b1;
+      stream_data = beat;
+      @(negedge core_clk);
+      for (int order = 0; order < ORDERS; order++) begin
+        if (stream_ready[order] !== 1'b1) begin
+          miss(order, $sformatf("stream_ready is %b for beat %0d", stream_ready[order], number));
+        end
+      end
+      @(posedge core_clk);
+      #CORE_LAUNCH;
+    end
+    stream_valid = 1'b0;
+    stream_data = 'x;
+    $display("%s: first use: record sent by %0t ps", check_name, $time);
+  endtask
+
+  // Sample every output of both copies while the first use runs.
+  initial begin
+    wait (use_running);
+    while (use_running) begin
+      @(negedge core_clk);
+      for (int order = 0; order < ORDERS; order++) begin
+        use_samples[order]++;
+        if ($isunknown({stream_ready[order], drain_valid[order], reg_ack[order], reg_rdata[order]})) begin
+          if (use_unknown[order] == 0) begin
+            $display("%s: %s: first use: a control output is unknown at %0t ps", check_name,
+              ORDER_NAMES[order], $time);
+          end
+          use_unknown[order]++;
+        end
+        if (drain_valid[order] === 1'b1) begin
+          use_words[order]++;
+          for (int row = 0; row < TILE_ROWS; row++) begin
+            use_sum[order] = use_sum[order] * 31 + drain_data[order][FP32_W*row+:FP32_W];
+          end
+          if ($isunknown(drain_data[order])) begin
+            if (use_unknown_words[order] == 0) begin
+              $display("%s: %s: first use: drain_data is %h at %0t ps", check_name, ORDER_NAMES[order],
+                drain_data[order], $time);
+            end
+            use_unknown_words[order]++;
+          end
+        end else if (drain_data[order] !== '0) begin
+          miss(order, $sformatf("drain_data is %h while drain_valid is %b", drain_data[order],
+            drain_valid[order]));
+        end
+      end
+    end
+  end
+
+  task automatic first_use();
+    $display("%s: first use from %0t ps", check_name, $time);
+    use_running = 1'b1;
+    access(1'b1, 16'h0004, 32'd0, 32'd0);
+    send_record();
+    repeat (DRAIN_CYCLES) @(posedge core_clk);
+    access(1'b0, 16'h0000, 32'd0, ID_VALUE);
+    access(1'b0, 16'h0004, 32'd0, 32'd0);
+    access(1'b0, 16'h0008, 32'd0, 32'd0);
+    access(1'b0, 16'h000C, 32'd0, 32'd1);
+    access(1'b0, 16'h0010, 32'd0, 32'd1);
+    use_running = 1'b0;
+    @(negedge core_clk);
+  endtask
+
   initial begin
     int total;
     bit done;
@@ -247,6 +400,8 @@ module wga_xprop_tb;
         end
       end
     end
+
+    first_use();
 
     // table
     $display("");
@@ -265,12 +420,25 @@ module wga_xprop_tb;
       end
     end
     $display("");
+    $display("%10s %14s %8s %8s %8s %8s %8s  %s", "order", "first use", "samples", "unknown", "words", "unknown",
+      "misses", "word sum");
+    for (int order = 0; order < ORDERS; order++) begin
+      $display("%10s %14s %8d %8d %8d %8d %8d  %h", ORDER_NAMES[order], "", use_samples[order],
+        use_unknown[order], use_words[order], use_unknown_words[order], use_misses[order], use_sum[order]);
+      total += use_unknown[order] + use_unknown_words[order] + use_misses[order];
+      if (use_words[order] != SLICE_WORDS) begin
+        $display("%s: %s: first use: drain_valid high for %0d cycles, not %0d", check_name, ORDER_NAMES[order],
+          use_words[order], SLICE_WORDS);
+        total++;
+      end
+    end
+    $display("");
 
     // verdict
     if (total) begin
-      $error("%s: control outputs unknown or not idle after reset", check_name);
-      $display("CHECK %s FAIL: %0d unknown or not idle samples after both resets (%s)", check_name, total,
-        design_name);
+      $error("%s: outputs unknown or wrong after reset", check_name);
+      $display("CHECK %s FAIL: %0d unknown, not idle or missed samples after both resets (%s)", check_name,
+        total, design_name);
     end else begin
       $display("CHECK %s PASS", check_name);
     end
