@@ -239,6 +239,11 @@ module wga_xprop_tb;
   localparam int DRAIN_CYCLES = 160;
   localparam int LABEL = 5;
   localparam logic [31:0] ID_VALUE = 32'h5747_0100 + LANES;
+  localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_SLICE_BASE = 16'h0004;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0008;
+  localparam logic [15:0] ADDRESS_RECORDS = 16'h000C;
+  localparam logic [15:0] ADDRESS_CHUNKS = 16'h0010;
   localparam logic [FP32_W-1:0] LOGIT = 32'hBF80_0000;
   localparam logic [FP32_W-1:0] LSE = 32'h0000_0000;
 
@@ -250,7 +255,7 @@ module wga_xprop_tb;
   longint unsigned use_sum [ORDERS];
   bit use_running;
 
-  // Report the first of each kind of miss.
+  // Count a miss of the first use, and report the first one.
   task automatic miss(int order, string message);
     if (use_misses[order] == 0) begin
       $display("%s: %s: first use: %s at %0t ps", check_name, ORDER_NAMES[order], message, $time);
@@ -373,14 +378,14 @@ module wga_xprop_tb;
   task automatic first_use();
     $display("%s: first use from %0t ps", check_name, $time);
     use_running = 1'b1;
-    access(1'b1, 16'h0004, 32'd0, 32'd0);
+    access(1'b1, ADDRESS_SLICE_BASE, 32'd0, 32'd0);
     send_record();
     repeat (DRAIN_CYCLES) @(posedge core_clk);
-    access(1'b0, 16'h0000, 32'd0, ID_VALUE);
-    access(1'b0, 16'h0004, 32'd0, 32'd0);
-    access(1'b0, 16'h0008, 32'd0, 32'd0);
-    access(1'b0, 16'h000C, 32'd0, 32'd1);
-    access(1'b0, 16'h0010, 32'd0, 32'd1);
+    access(1'b0, ADDRESS_ID, 32'd0, ID_VALUE);
+    access(1'b0, ADDRESS_SLICE_BASE, 32'd0, 32'd0);
+    access(1'b0, ADDRESS_STATUS, 32'd0, 32'd0);
+    access(1'b0, ADDRESS_RECORDS, 32'd0, 32'd1);
+    access(1'b0, ADDRESS_CHUNKS, 32'd0, 32'd1);
     use_running = 1'b0;
     @(negedge core_clk);
   endtask
