@@ -118,33 +118,34 @@ check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(FLAT_TOP_SPEF) $
 	  $(CHECK_STA) checks/flat_timing.tcl)
 
 # Scan shift simulation of each level's netlist from an unknown start.
-# Each figure is the shift cycles of one chain, from the stitch as the
-# floorplan check counts it. A tile chain holds 596, 596, 596 or 595 flops
-# and ends in a lockup latch, which adds no cycle. A tile-row chain at the
-# top passes four tiles and the re-register flop (4 x 596 + 1 or 4 x 595 + 1),
-# and the top's own chains hold 1234, 1231, 1232 and 72 flops.
+# Each chain's length comes from its walk in the netlist, and the walks
+# together must hold the flops of the synthesized netlists by clock domain,
+# one lockup latch for each tile chain and one re-register flop for each
+# chain through tiles.
 SCAN_SHIFT := $(BUILD)/scan_shift
 SCAN_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
-SCAN_TILE_LENGTHS ?= 596 596 596 595
-SCAN_TOP_LENGTHS ?= 2385 2385 2385 2381 2385 2385 2385 2381 2385 2385 2385 2381 1234 1231 1232 72
+SCAN_TILE_SYNTH ?= $(TILE)/1_synth.v
+SCAN_TOP_SYNTH ?= $(TOP)/1_synth.v
 scan_shift_files = $(SCAN_MODELS) $(SCAN_SHIFT)/$(1)/threshold_copies.v $(2) \
   $(SCAN_SHIFT)/$(1)/scan_shift_design.sv checks/scan_shift/scan_shift_tb.sv
 
 .PHONY: check-scan-shift check-scan-shift-tile check-scan-shift-top
 check-scan-shift: check-scan-shift-tile check-scan-shift-top
 
-check-scan-shift-tile: $(CHECK_TILE_NETLIST) checks/scan_shift/scan_chains.py checks/scan_shift/scan_shift_tb.sv
+check-scan-shift-tile: $(CHECK_TILE_NETLIST) $(SCAN_TILE_SYNTH) checks/scan_shift/scan_chains.py \
+  checks/scan_shift/scan_shift_tb.sv
 	@$(if $(value SIM_NETLIST),,$(error check-scan-shift: SIM_NETLIST is not set in tools/tools.mk))
 	@$(call run_check,scan_shift_wga_tile,\
 	  python3 checks/scan_shift/scan_chains.py --level wga_tile --netlist $(CHECK_TILE_NETLIST) \
-	    --lengths "$(SCAN_TILE_LENGTHS)" --models $(SCAN_MODELS) --out $(SCAN_SHIFT)/wga_tile && \
+	    --synthesized $(SCAN_TILE_SYNTH) --models $(SCAN_MODELS) --out $(SCAN_SHIFT)/wga_tile && \
 	  $(call SIM_NETLIST,scan_shift_tb,$(call scan_shift_files,wga_tile,$(CHECK_TILE_NETLIST))))
 
-check-scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) checks/scan_shift/scan_chains.py checks/scan_shift/scan_shift_tb.sv
+check-scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(SCAN_TOP_SYNTH) $(SCAN_TILE_SYNTH) \
+  checks/scan_shift/scan_chains.py checks/scan_shift/scan_shift_tb.sv
 	@$(if $(value SIM_NETLIST),,$(error check-scan-shift: SIM_NETLIST is not set in tools/tools.mk))
 	@$(call run_check,scan_shift_wga_top,\
 	  python3 checks/scan_shift/scan_chains.py --level wga_top --netlist $(CHECK_TOP_NETLIST) \
-	    --tile-netlist $(CHECK_TILE_NETLIST) --lengths "$(SCAN_TOP_LENGTHS)" --models $(SCAN_MODELS) \
-	    --out $(SCAN_SHIFT)/wga_top && \
+	    --tile-netlist $(CHECK_TILE_NETLIST) --synthesized $(SCAN_TOP_SYNTH) \
+	    --tile-synthesized $(SCAN_TILE_SYNTH) --models $(SCAN_MODELS) --out $(SCAN_SHIFT)/wga_top && \
 	  $(call SIM_NETLIST,scan_shift_tb,\
 	    $(call scan_shift_files,wga_top,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST))))

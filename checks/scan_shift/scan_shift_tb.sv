@@ -122,10 +122,10 @@ module scan_shift_tb;
     end
   endfunction
 
-  // Count unknown samples after the expected flush.
+  // Count unknown samples after the walked flush.
   function automatic int unknown_after_flush(int chain);
     int count = 0;
-    for (int n = EXPECTED_LENGTH[chain]; n < CYCLES; n++) begin
+    for (int n = WALK_LENGTH[chain]; n < CYCLES; n++) begin
       if ($isunknown(observed[chain][n])) begin
         count++;
       end
@@ -144,15 +144,10 @@ module scan_shift_tb;
     return count;
   endfunction
 
-  string reason;
-  int failures;
+  string faults [$];
 
-  // Keep the first reason for the verdict line.
   function automatic void fault(string text);
-    if (failures == 0) begin
-      reason = text;
-    end
-    failures++;
+    faults.push_back(text);
   endfunction
 
   function automatic void analyse();
@@ -165,9 +160,12 @@ module scan_shift_tb;
     int misses;
     bit first_edge;
     bit good;
+    int walked_total = 0;
+    int expected_total = 0;
+    int routed_total = 0;
 
     $display("");
-    $display("%12s %9s %7s %9s %9s %9s %11s %8s  %s", "chain", "expected", "walked", "measured",
+    $display("%12s %7s %8s %9s %9s %8s %11s %7s  %s", "chain", "walked", "latches", "measured",
       "polarity", "unknown", "first edge", "misses", "result");
     for (int chain = 0; chain < CHAINS; chain++) begin
       measure(chain, cycles, inverted);
@@ -182,8 +180,8 @@ module scan_shift_tb;
       if (cycles < 0) begin
         fault($sformatf("scan_in[%0d] output follows the pattern at no length", chain));
         good = 1'b0;
-      end else if (cycles != EXPECTED_LENGTH[chain]) begin
-        fault($sformatf("scan_in[%0d] shifts in %0d cycles, expected %0d", chain, cycles, EXPECTED_LENGTH[chain]));
+      end else if (cycles != WALK_LENGTH[chain]) begin
+        fault($sformatf("scan_in[%0d] shifts in %0d cycles, the walk gives %0d", chain, cycles, WALK_LENGTH[chain]));
         good = 1'b0;
       end else if (inverted != WALK_INVERTED[chain]) begin
         fault($sformatf("scan_in[%0d] polarity %s, the walk gives %s", chain, polarity_text,
@@ -199,27 +197,51 @@ module scan_shift_tb;
           first_edge ? "taken" : "missed"));
         good = 1'b0;
       end
-      if (WALK_LENGTH[chain] != EXPECTED_LENGTH[chain]) begin
-        fault($sformatf("scan_in[%0d] walks %0d flops, expected %0d", chain, WALK_LENGTH[chain], EXPECTED_LENGTH[chain]));
-        good = 1'b0;
-      end
-      $display("%12s %9d %7d %9s %9s %9d %11s %8d  %s", $sformatf("scan_in[%0d]", chain), EXPECTED_LENGTH[chain],
-        WALK_LENGTH[chain], length_text, polarity_text, unknown, first_text, misses, good ? "pass" : "FAIL");
+      $display("%12s %7d %8d %9s %9s %8d %11s %7d  %s", $sformatf("scan_in[%0d]", chain), WALK_LENGTH[chain],
+        WALK_LATCHES[chain], length_text, polarity_text, unknown, first_text, misses, good ? "pass" : "FAIL");
+      walked_total += WALK_LENGTH[chain] + WALK_LATCHES[chain];
     end
+
+    // Hold the flops and latches of each group, and the chains' sum, to the
+    // counts from the synthesized netlists.
     $display("");
-    $display("scan_shift: scan flops on no chain %0d, on two chains %0d", OFF_CHAIN, TWICE);
+    $display("%21s %9s %7s %10s  %6s  %s", "group", "expected", "routed", "on chains", "result", "expected from");
+    for (int group = 0; group < GROUPS; group++) begin
+      good = GROUP_ROUTED[group] == GROUP_EXPECTED[group] && GROUP_ON_CHAINS[group] == GROUP_EXPECTED[group];
+      if (!good) begin
+        fault($sformatf("%s: %0d expected (%s), %0d routed, %0d on chains", GROUP_NAME[group],
+          GROUP_EXPECTED[group], GROUP_BASIS[group], GROUP_ROUTED[group], GROUP_ON_CHAINS[group]));
+      end
+      $display("%21s %9d %7d %10d  %6s  %s", GROUP_NAME[group], GROUP_EXPECTED[group], GROUP_ROUTED[group],
+        GROUP_ON_CHAINS[group], good ? "pass" : "FAIL", GROUP_BASIS[group]);
+      expected_total += GROUP_EXPECTED[group];
+      routed_total += GROUP_ROUTED[group];
+    end
+    good = walked_total == expected_total && routed_total == expected_total;
+    if (!good) begin
+      fault($sformatf("the chains walk %0d flops and latches, %0d expected, %0d routed", walked_total,
+        expected_total, routed_total));
+    end
+    $display("%21s %9d %7d %10d  %6s  %s", "chain lengths", expected_total, routed_total, walked_total,
+      good ? "pass" : "FAIL", "sum of the above");
+    $display("");
+    $display("scan_shift: flops and latches on no chain %0d, on two chains %0d", OFF_CHAIN, TWICE);
     $display("scan_shift: scan enable and clock gate test pins not fed by scan_en through buffers %0d", STRAY_ENABLES);
     if (OFF_CHAIN != 0 || TWICE != 0) begin
-      fault($sformatf("%0d scan flops on no chain, %0d on two", OFF_CHAIN, TWICE));
+      fault($sformatf("%0d flops or latches on no chain, %0d on two", OFF_CHAIN, TWICE));
     end
     if (STRAY_ENABLES != 0) begin
       fault($sformatf("%0d scan enable or clock gate test pins not fed by scan_en through buffers", STRAY_ENABLES));
     end
 
-    // verdict
-    if (failures != 0) begin
-      $error("scan_shift: %0d faults", failures);
-      $display("CHECK %s FAIL: %s%s", CHECK, reason, failures > 1 ? $sformatf(" (and %0d more)", failures - 1) : "");
+    // verdict, on the first fault
+    foreach (faults[index]) begin
+      $display("scan_shift: fault: %s", faults[index]);
+    end
+    if (faults.size() != 0) begin
+      $error("scan_shift: %0d faults", faults.size());
+      $display("CHECK %s FAIL: %s%s", CHECK, faults[0],
+        faults.size() > 1 ? $sformatf(" (and %0d more)", faults.size() - 1) : "");
     end else begin
       $display("CHECK %s PASS", CHECK);
     end
