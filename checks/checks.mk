@@ -149,3 +149,10 @@ check-scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(SCAN_TOP_SYNT
 	    --tile-synthesized $(SCAN_TILE_SYNTH) --models $(SCAN_MODELS) --out $(SCAN_SHIFT)/wga_top && \
 	  $(call SIM_NETLIST,scan_shift_tb,\
 	    $(call scan_shift_files,wga_top,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST))))
+
+# The check on netlists with one scan fault each, which must all fail.
+.PHONY: check-scan-shift-faults
+check-scan-shift-faults: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(SCAN_TOP_SYNTH) $(SCAN_TILE_SYNTH)
+	@$(call run_check,scan_shift_faults,\
+	  TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_SYNTH=$(SCAN_TILE_SYNTH) \
+	  TOP_SYNTH=$(SCAN_TOP_SYNTH) MODELS="$(SCAN_MODELS)" OUT=$(SCAN_SHIFT)/faults checks/scan_shift/faults.sh)
