@@ -202,3 +202,31 @@ check-scan-shift-faults: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(SCAN_TOP_S
 	@$(call run_check,scan_shift_faults,\
 	  TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_SYNTH=$(SCAN_TILE_SYNTH) \
 	  TOP_SYNTH=$(SCAN_TOP_SYNTH) MODELS="$(SCAN_MODELS)" OUT=$(SCAN_SHIFT)/faults checks/scan_shift/faults.sh)
+
+# Static IR drop of the top fed at bumps instead of over all of its M9
+# pins. The bumps form a square array, VDD and VSS alternating, and each
+# bump feeds the strap crossings of its rail under its pad. Sign-off runs
+# its grid, power and ir checks on a configuration that adds these feed
+# points to the top's own. Each tile draws the power of its own sign-off
+# run, named outright, so that a tile GDS written since that run cannot
+# silently drop it. The target reads the routed layout and never rebuilds
+# it.
+IR_BUMP_DEF ?= $(TOP)/6_final.def
+IR_BUMP_PITCH ?= 50
+IR_BUMP_PAD ?= 25
+IR_BUMP_X0 ?=
+IR_BUMP_Y0 ?=
+IR_BUMP_TILE_REPORT ?= $(BUILD)/signoff/wga_tile/report.json
+IR_BUMP_CONFIG ?= $(BUILD)/ir_bumps/wga_top.bumps.toml
+IR_BUMP_OUT ?= $(BUILD)/so_bumps
+IR_BUMP_CHECKS := grid,power,ir
+.PHONY: ir-bumps
+ir-bumps:
+	@$(call run_check,ir_bumps,\
+	  python3 checks/ir_bumps.py config --def $(IR_BUMP_DEF) --pitch $(IR_BUMP_PITCH) --pad $(IR_BUMP_PAD) \
+	    $(if $(IR_BUMP_X0),--x0 $(IR_BUMP_X0)) $(if $(IR_BUMP_Y0),--y0 $(IR_BUMP_Y0)) \
+	    --macro-report $(IR_BUMP_TILE_REPORT) --macro-gds $(TILE)/6_final.gds --out $(IR_BUMP_CONFIG) && \
+	  rm -f $(IR_BUMP_OUT)/report.json && \
+	  { signoff run $(IR_BUMP_CONFIG) --only $(IR_BUMP_CHECKS) --out $(IR_BUMP_OUT) -j $(THREADS) || true; } && \
+	  python3 checks/ir_bumps.py verdict --report $(IR_BUMP_OUT)/report.json \
+	    --layout $(basename $(IR_BUMP_CONFIG)).json)
