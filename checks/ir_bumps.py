@@ -85,7 +85,7 @@ def write_config(args):
     for rail in RAILS:
         if not sources[rail]:
             raise SystemExit(f"ir_bumps: no {rail} bump lands on a {rail} strap crossing; the pad is too small for the grid")
-        print(f"ir_bumps: {rail} fed by {bumps[rail]} bumps at {len(sources[rail])} strap crossings")
+        print(f"ir_bumps: {rail} fed by {bumps[rail]} bump{'s' * (bumps[rail] != 1)} at {len(sources[rail])} strap crossings")
         if missed[rail]:
             print(f"ir_bumps: note: {missed[rail]} {rail} bumps over the die meet no {rail} strap crossing under their pads")
 
@@ -164,7 +164,7 @@ def verdict(args):
     per_bump = density * 2 * layout["pitch_um"] ** 2
 
     print(f"ir_bumps: {layout['pitch_um']:g} um bump pitch, VDD and VSS alternating, {layout['pad_um']:g} um pads")
-    print(f"ir_bumps: {power:.2f} mW at {volts:g} V, {amps * 1e3:.1f} mA, {density * 1e6:.2f} A/mm2")
+    print(f"ir_bumps: {power:.2f} mW at {volts:.2f} V, {amps * 1e3:.1f} mA, {density * 1e6:.2f} A/mm2")
     print(f"ir_bumps: {per_bump * 1e3:.1f} mA a bump in a full array ({2 * layout['pitch_um'] ** 2:g} um2 a bump and rail)")
     print(f"{'net':<5} {'bumps':>5} {'points':>6} {'drop %':>7} {'limit %':>7} {'mV':>6}  worst at")
     for rail in RAILS:
