@@ -232,9 +232,10 @@ its supplies fed at a bump array (``make ir-bumps``, described in *Project
 checks*, section IR drop fed at bumps). The bumps form a square array, VDD
 and VSS alternating like a checkerboard, so each bump's four nearest
 neighbours are on the other rail. Each bump has a 25 um pad that feeds every
-M9 and M8 crossing of its rail under it. Only bumps that lie over the block
-feed it, since a neighbouring copy draws the same current from the bumps
-around it.
+M9 and M8 crossing of its rail under it. Only bumps whose pads lie over the
+block feed it, since a neighbouring copy draws the same current from the
+bumps around it. Bump positions below are from the block's lower left
+corner.
 
 The analysed pitch is 50 um. A 7 nm-class die for a training accelerator is
 often mounted face down with copper micro-bumps, made at about 40 to 55 um
@@ -290,9 +291,9 @@ What your grid and bumps must provide
 
 At 50 um the block stays within its 2.0% share, with 0.4 points to spare at
 the worse of the two alignments that were analysed. At 60 um only six bumps
-of each rail land on a copy, and VSS drops 2.70%. The drop grows about with
-the square of the pitch, and at 150 um only one bump of each rail lands on a
-copy and the drop is many times the share. Give each copy the following:
+of each rail land on a copy, and VSS drops 2.70%. The drop grows steeply with
+the pitch, and at 150 um only one bump of each rail lands on a copy and the
+drop is many times the share. Give each copy the following:
 
 - VDD and VSS bumps alternating on a pitch of 50 um or less, so that each
   rail has a bump for every 5,000 um\ :sup:`2` of the block, about ten of
