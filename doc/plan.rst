@@ -5,9 +5,9 @@ Catamarca-WGA accumulates the output layer's weight gradient
 dW[v,d] += g[t,v] * h[t,d] for a slice of 12 vocabulary rows by 16 hidden
 columns. The softmax gradient g = exp(z - lse) - onehot(label) is regenerated
 from the forward logits as each token record streams in, so probabilities are
-never stored. The block runs on ASAP7 at 1.4 GHz and holds about 320,000
-placed cells in two levels: one logic-only tile, hardened once and placed
-twelve times, under a top that holds the control and regeneration logic.
+never stored. The block runs on ASAP7 at 1.4 GHz in two levels: one
+logic-only tile, hardened once and placed twelve times, under a top that
+holds the control and regeneration logic. It places about 160,500 cells.
 
 The ports, registers, record format and arithmetic are specified in
 *Catamarca-WGA ports and registers*.
@@ -17,23 +17,39 @@ Levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 30 16
+   :widths: 10 12 28 14 14
 
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Synthesized cells
+     - Placed cells, routed
    * - Tile
      - ``wga_tile``
      - 12, as ``u_tile_r{0..2}_c{0..3}`` (row r, column c)
-     - 24,000
+     - 9,404
+     - 11,137
    * - Top
      - ``wga_top``
      - 1
-     - 32,000 of its own
+     - 20,519 of its own
+     - 26,835 of its own
 
 The lane count is the package parameter ``LANES``. It is 4, and 2 to 4 are
 accepted. Every figure in this document is for 4 lanes.
+
+The specification estimates about 320,000 placed cells. The design places
+12 x 11,137 + 26,835 = 160,479 (run 10), half of that, with ``LANES`` at the
+top of its accepted range. The first plan gave the tile 24,000 cells and the
+top 32,000; the first synthesis replaced those estimates. The function at its
+full size maps to about 2,350 synthesized cells a lane, the tile's boundary
+registers included (9,404 for four lanes), and to 20,519 for the top's own
+logic. The design is not padded to reach the estimate, and its function is
+not cut.
+
+The RTL is frozen at commit c8c29b3. Every RTL change after it needs a reason
+from a report, a review or a failing test, named in its commit message and in
+the run record that follows it.
 
 Data flow
 ---------
@@ -200,7 +216,7 @@ form three core_clk chains and one cfg_clk chain, whose ports are on the west
 edge. That makes 16 chains. scan_en is buffered from its port to every
 scan-enable and clock-gate test-enable pin and is never registered.
 
-.. list-table:: Scan chains (first estimates)
+.. list-table:: Scan chains (run 10)
    :header-rows: 1
    :widths: 26 14 20 30
 
@@ -211,19 +227,21 @@ scan-enable and clock-gate test-enable pin and is never registered.
    * - Tile row r, chain i
      - 12
      - scan_in[4r+i], scan_out[4r+i]
-     - about 530 per tile, 2,120 with the end flop
+     - 596 flops and a latch in each tile (595 for chain 3), 2,385 flops
+       and 4 latches in all with the end flop (2,381 for chain 3)
    * - Top, core_clk
      - 3
      - scan_in[14:12], scan_out[14:12]
-     - about 1,200 each
+     - 1,234, 1,231 and 1,232
    * - Top, cfg_clk
      - 1
      - scan_in[15], scan_out[15]
-     - about 100
+     - 72
 
-A tile holds about 2,100 flops: 1,024 accumulator and shadow flops, about 170
-boundary flops and about 215 pipeline flops in each lane. At 10 ns a load of
-the longest chain takes about 21 us.
+A tile holds 2,383 flops: 1,024 accumulator and shadow flops, the boundary
+flops and the pipeline flops of each lane. At 10 ns a load of the longest
+chain takes about 24 us. The scan shift check derives the expected lengths
+from the flop counts of the synthesized netlists, not from the stitch.
 
 The accumulator and shadow banks are clock gated per 32-bit word through
 ``wga_clock_gate``, which wraps ICGx1_ASAP7_75t_R. A tile has 32 gates (16
@@ -271,99 +289,116 @@ aligned pins. Channels hold routing and clock or repeater buffers only.
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-The figures below are first estimates, derived from the planned cell counts
-at about 0.10 um\ :sup:`2` a cell. They are re-derived from the first
-synthesis, and the outline is fixed at RTL freeze. The placement grid is a
-site of 0.054 um by a row of 0.270 um.
+The outline was fixed at RTL freeze from the synthesized design and the
+growth that routing measured on it. The first plan sized both levels from
+estimates of 24,000 tile cells and 32,000 top cells at about 0.10
+um\ :sup:`2` a cell (a 48.6 x 72.9 um tile, a 21.22 um control strip and a
+247.6 x 232.7 um die); the first synthesis replaced those estimates. The
+placement grid is a site of 0.054 um by a row of 0.270 um. Figures are from
+run 10 unless another run is named.
 
 Tile outline:
 
-- The tile's 24,000 cells take about 2,400 um\ :sup:`2`. Well taps and hold
-  buffers on the boundary inputs add about 2%, which gives 2,450
-  um\ :sup:`2`.
-- At 70% this needs 2,450 / 0.70 = 3,500 um\ :sup:`2`. At 1.5:1 the width is
-  sqrt(3,500 / 1.5) = 48.3 um.
-- The width is rounded up to 900 sites (48.6 um), and the height is
-  1.5 x 48.6 = 72.9 um, exactly 270 rows. The outline is 3,543
-  um\ :sup:`2`, which puts utilization at 69.2%.
+- Synthesis gives 9,404 cells of 1,421.9 um\ :sup:`2`. Scan twins for the
+  2,383 flops and the four lockup latches add 174.6 um\ :sup:`2`, which
+  gives 1,596.5 um\ :sup:`2` before layout.
+- Taps, port buffers, the clock tree and hold buffers grew the cells by
+  8.7% through routing in run 09. The floorplan allows 8%, so the core is
+  1,596.5 x 1.08 / 0.70 = 2,463 um\ :sup:`2`.
+- At 1.5:1 that is 751 sites (40.554 um) by 228 rows (61.56 um). Two rows
+  of margin on every side for the edge pins make the outline 41.634 x 62.640
+  um, 2,607.9 um\ :sup:`2`, against the goal of 2,620 um\ :sup:`2`.
+- The routed tile holds 11,137 cells of 1,757.1 um\ :sup:`2` with taps,
+  70.4% of the core. Hold repair at a margin of 12 ps took the growth to
+  10.1%. A larger allowance would put the outline over its goal.
 - Each side edge carries about 173 pins (core_clk, rst, g 64, h 64, ctl 5,
-  drain 33, scan_en and scan 4). The 72.9 um edge has 1,518 M4 tracks and
-  1,139 M6 tracks, so a pin on every fourth track of either layer leaves room
-  for 660 pins.
+  drain 33, scan_en and scan 4). The 62.64 um edge has 1,305 M4 tracks and
+  979 M6 tracks, so a pin on every fourth track of either layer leaves room
+  for about 570 pins.
 
 Control strip:
 
-- The top's 32,000 cells take about 3,200 um\ :sup:`2`, all in the control
-  strip except the drain aligner.
-- At 66% they need 3,200 / 0.66 = 4,848 um\ :sup:`2`.
-- The strip spans the height of the tile rows, 3 x 72.9 + 2 x 5 = 228.7 um,
-  so it is 4,848 / 228.7 = 21.2 um wide, rounded to 393 sites (21.22 um) at
-  65.9%.
+- The top's own logic synthesizes to 20,519 cells. With scan twins it takes
+  3,194.9 um\ :sup:`2`, of which 3,141.8 um\ :sup:`2` lie in the control
+  strip and 53.1 um\ :sup:`2` (the drain aligner) in the drain strip.
+- Placement, the clock tree and repair grew the strip's cells by 16% through
+  routing in run 09, and the strip is sized for that growth at 66%:
+  3,141.8 x 1.16 / 0.66 = 5,522 um\ :sup:`2`.
+- The strip spans the core height of 199.53 um, so it is 27.675 um wide,
+  rounded to 513 sites (27.702 um).
+- The routed strip holds 3,667.9 um\ :sup:`2` of cells with taps, 66.4% of
+  its 5,527.4 um\ :sup:`2`.
 
 Drain strip:
 
-- The strip is 3 um by 228.7 um, about 690 um\ :sup:`2`. It holds 97
-  aligner flops, the 12 scan end flops and their buffers, well under 10% of
-  its area, so its utilization is reported beside the control strip's and not
-  with it.
+- The strip is 3.024 um by 199.53 um, about 603 um\ :sup:`2`. It holds 97
+  aligner flops, the 12 scan re-register flops and their buffers, under 20%
+  of its area, so its utilization is reported beside the control strip's
+  and not with it.
 
 Die:
 
-- The width is 2 um margin, 21.22 um control strip, 5 um channel, four tiles
-  of 48.6 um with three 5 um channels between them, a 5 um channel, the 3 um
-  drain strip and 2 um margin. That is 2 + 21.22 + 5 + 194.4 + 15 + 5 + 3 + 2
-  = 247.6 um.
-- The height is 2 um margin, three rows of 72.9 um with two 5 um channels, and
-  2 um margin. That is 2 + 218.7 + 10 + 2 = 232.7 um.
-- The die is 247.6 um by 232.7 um, about 57,600 um\ :sup:`2`.
+- The width is a 1.08 um margin, the 27.702 um control strip, a 5.022 um
+  channel, four tiles of 41.634 um with three 5.022 um channels between
+  them, a 5.022 um channel, the 3.024 um drain strip and a 1.08 um margin,
+  224.532 um in all.
+- The height is a 1.08 um margin, three rows of 62.64 um with two 5.136 um
+  channels, the keep-out halos rounded to the pin grid, and a 1.08 um
+  margin, 201.690 um in all.
+- The die is 224.532 x 201.690 um, 45,286 um\ :sup:`2`, against the goal of
+  45,500 um\ :sup:`2`.
 
 Channels:
 
-- Every channel is 5 um against the limit of 10 um, which leaves 5 um for
-  growth if the first route needs it.
+- Every channel is about 5 um against the limit of 10 um. The tiles' x
+  pitch is rounded to the site and their y pitch to the common pitch of M4
+  and M6, so that tile pins stay on track.
 - A 5 um row channel holds 104 M4 tracks and 78 M6 tracks. It carries fewer
   than ten west-to-east nets and their repeaters.
 - A 5 um column channel carries the 171 boundary bits of each of the three
   rows as straight M4 and M6 wires between aligned pins, and the clock
   branches to the tiles' west clock pins.
 - The west edge of the die carries about 300 pins (stream 194, register port
-  83, clocks and resets 4, scan_en, scan_in 16, scan_out 4) on 228.7 um, and
-  the east edge about 110 (drain 97, scan_out 12).
+  83, clocks and resets 4, scan_en, scan_in 16, scan_out 4) and the east
+  edge about 110 (drain 97, scan_out 12).
 
-.. list-table:: Sizes and margins
+.. list-table:: Sizes and margins at RTL freeze
    :header-rows: 1
    :widths: 44 26 20
 
    * - Figure
      - Value
-     - Basis
-   * - Tile cell area
-     - 2,450 um\ :sup:`2`
-     - estimate
+     - Run
+   * - Tile cells before layout, with scan
+     - 1,596.5 um\ :sup:`2`
+     - 10
+   * - Tile cells routed, with taps
+     - 1,757.1 um\ :sup:`2`
+     - 10
    * - Tile outline (W x H)
-     - 48.6 x 72.9 um
-     - estimate
+     - 41.634 x 62.640 um
+     - 10
    * - Tile utilization
-     - 69.2%
-     - estimate
-   * - Top cell area (control strip)
-     - 3,200 um\ :sup:`2`
-     - estimate
+     - 70.4%
+     - 10
+   * - Control strip cells before layout
+     - 3,141.8 um\ :sup:`2`
+     - 10
    * - Control strip width
-     - 21.22 um
-     - estimate
+     - 27.702 um
+     - 10
    * - Control strip utilization
-     - 65.9%
-     - estimate
+     - 66.4%
+     - 10
    * - Drain strip width
-     - 3 um
-     - estimate
-   * - Channels
-     - 5 um
-     - estimate
+     - 3.024 um
+     - 10
+   * - Channels (x, y)
+     - 5.022 um, 5.136 um
+     - 10
    * - Die (W x H)
-     - 247.6 x 232.7 um
-     - estimate
+     - 224.532 x 201.690 um, 45,286 um\ :sup:`2`
+     - 10
 
 Power grid
 ----------

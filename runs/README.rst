@@ -88,6 +88,24 @@ WNS and hold are at SS and FF after the stage reached.
      - 0
      - 0
      - 3,736.5 (top's own cells)
+   * - 10
+     - tile
+     - sign-off, layout groups
+     - +18.2
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 1,740.4
+   * - 10
+     - top
+     - sign-off, layout groups
+     - +53.9
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 3,747.0 (top's own cells)
    * - 05
      - both
      - own checks
