@@ -13,8 +13,26 @@ set level [env_or FANOUT_LEVEL ""]
 set limit [env_or FANOUT_LIMIT 24]
 set clock_name [env_or FANOUT_CLOCK core_clk]
 
+# The table file, once open, gets the verdict too.
+set table ""
+proc emit {line} {
+  puts $line
+  if {$::table ne ""} {
+    puts $::table $line
+  }
+}
+
+# Close the table file, since the timer's exit does not flush it.
+proc close_table {} {
+  if {$::table ne ""} {
+    close $::table
+    set ::table ""
+  }
+}
+
 proc fail {reason} {
-  puts "CHECK fanout_$::level FAIL: $reason"
+  emit "CHECK fanout_$::level FAIL: $reason"
+  close_table
   exit 1
 }
 
@@ -121,12 +139,26 @@ if {[dict size $unknown]} {
 }
 set counts [lsort -integer -decreasing -index 0 $counts]
 
-# table
-puts ""
-puts [format "%5s  %s" loads register]
-foreach row [lrange $counts 0 19] {
-  puts [format "%5d  %s" {*}$row]
+# Write the table to the file that FANOUT_TABLE names, as well as to the log.
+set table_file [env_or FANOUT_TABLE ""]
+if {$table_file ne ""} {
+  file mkdir [file dirname $table_file]
+  set table [open $table_file w]
 }
+emit "$level, registers on $clock_name"
+emit "  netlist     $design"
+foreach file [env_or FANOUT_NETLISTS ""] {
+  emit "  inside it   $file"
+}
+emit ""
+
+# table
+set shown [env_or FANOUT_ROWS 20]
+emit [format "%5s  %s" loads register]
+foreach row [lrange $counts 0 [expr {$shown - 1}]] {
+  emit [format "%5d  %s" {*}$row]
+}
+
 set over {}
 foreach row $counts {
   if {[lindex $row 0] > $limit} {
@@ -137,13 +169,27 @@ set total 0
 foreach row $counts {
   incr total [lindex $row 0]
 }
-puts ""
-puts [format "registers %d, mean %.2f loads, largest %d, above %d: %d" [llength $counts] \
+emit ""
+emit [format "registers %d, mean %.2f loads, largest %d, above %d: %d" [llength $counts] \
   [expr {double($total) / [llength $counts]}] [lindex $counts 0 0] $limit [llength $over]]
+
+# Show the level's own registers apart when the other level's netlist is
+# read inside it.
+set own [lsearch -all -inline -not -index 1 -glob $counts */*]
+if {[llength $own] < [llength $counts]} {
+  emit ""
+  emit [format "%5s  %s" loads "register of $level's own logic"]
+  foreach row [lrange $own 0 [expr {$shown - 1}]] {
+    emit [format "%5d  %s" {*}$row]
+  }
+  emit ""
+  emit [format "own registers %d, largest %d" [llength $own] [lindex $own 0 0]]
+}
 
 # verdict
 if {[llength $over]} {
   lassign [lindex $over 0] loads name
   fail "[llength $over] registers above $limit flop loads, largest $name with $loads"
 }
-puts "CHECK fanout_$level PASS"
+emit "CHECK fanout_$level PASS"
+close_table
