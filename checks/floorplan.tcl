@@ -151,14 +151,20 @@ proc check_pins {item patterns edge layers} {
   result $item $figure $bar [expr {$count > 0 && ![llength $wrong]}]
 }
 
+# Tell a filler or decap, which a routed layout adds in the gaps.
+proc filler {master} {
+  expr {[$master getType] eq "CORE_SPACER"}
+}
+
 # Sum the standard cell area, taps included, whose origin lies in a box.
-# The taps' share is kept in ::tap_area.
+# Fillers and decaps are left out, so that a routed layout gives the
+# placement's figure. The taps' share is kept in ::tap_area.
 proc cell_area_in {llx lly urx ury} {
   set area 0.0
   set ::tap_area 0.0
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [filler $master]} continue
     lassign [$inst getLocation] x y
     if {$x >= $llx && $x < $urx && $y >= $lly && $y < $ury} {
       set area [expr {$area + [master_area $master]}]
@@ -177,6 +183,7 @@ if {$level eq "wga_tile"} {
   set cell_area [cell_area_in [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
   set all_area 0.0
   foreach inst [$block getInsts] {
+    if {[filler [$inst getMaster]]} continue
     set all_area [expr {$all_area + [master_area [$inst getMaster]]}]
   }
   if {$all_area > $cell_area} {
