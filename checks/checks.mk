@@ -4,20 +4,28 @@ CHECKS := $(BUILD)/checks
 CHECK_STA := sta -no_init -no_splash -threads $(THREADS) -exit
 CHECK_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# Inputs of each level. Point the layouts at the latest stage the flow
-# makes, and the netlists at the routed ones once they exist.
-CHECK_TILE_NETLIST ?= $(TILE)/6_final.v
-CHECK_TOP_NETLIST ?= $(TOP)/6_final.v
-CHECK_TILE_LAYOUT ?= $(TILE)/4_cts.def
-CHECK_TOP_LAYOUT ?= $(TOP)/4_cts.def
-TILE_ABSTRACT_LEF ?= $(TILE)/abstract/wga_tile.lef
-TILE_ABSTRACT_LIB ?= $(TILE)/abstract/wga_tile.ss.lib
+# Inputs of each level. Every check reads the routed views by default. Set
+# CHECK_TILE_DIR and CHECK_TOP_DIR to check another build's views, or point
+# one variable at an earlier view, such as CHECK_TOP_LAYOUT=$(TOP)/3_place.def.
+CHECK_TILE_DIR ?= $(TILE)
+CHECK_TOP_DIR ?= $(TOP)
+CHECK_TILE_NETLIST ?= $(CHECK_TILE_DIR)/6_final.v
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_DIR)/6_final.v
+CHECK_TILE_LAYOUT ?= $(CHECK_TILE_DIR)/6_final.def
+CHECK_TOP_LAYOUT ?= $(CHECK_TOP_DIR)/6_final.def
+CHECK_TILE_SPEF ?= $(CHECK_TILE_DIR)/6_final.spef
+CHECK_TOP_SPEF ?= $(CHECK_TOP_DIR)/6_final.spef
+TILE_ABSTRACT_LEF ?= $(CHECK_TILE_DIR)/abstract/wga_tile.lef
+TILE_ABSTRACT_LIB ?= $(CHECK_TILE_DIR)/abstract/wga_tile.ss.lib
 
-# stage delays, from netlists or from layouts with parasitics
-STAGE_TILE ?= $(TILE)/1_synth.v
-STAGE_TOP ?= $(TOP)/1_synth.v
-STAGE_TILE_SPEF ?=
-STAGE_TOP_SPEF ?=
+# Stage delays. A routed layout is timed with the extracted parasitics
+# beside it, an earlier layout with wires estimated from the placement, and
+# a netlist without wires. The top holds the tile as its routed abstract.
+STAGE_TILE ?= $(CHECK_TILE_LAYOUT)
+STAGE_TOP ?= $(CHECK_TOP_LAYOUT)
+stage_spef = $(patsubst %/6_final.def,%/6_final.spef,$(filter %/6_final.def,$(1)))
+STAGE_TILE_SPEF ?= $(call stage_spef,$(STAGE_TILE))
+STAGE_TOP_SPEF ?= $(call stage_spef,$(STAGE_TOP))
 STAGE_SPREAD_LIMIT ?= 143
 # The figures run from the launching clock pin, so they hold the flop's
 # clock-to-output too: 500 ps of logic plus 84 ps for an LVT scan flop at SS.
@@ -40,30 +48,38 @@ run_check = mkdir -p $(CHECKS); \
 checks: check-stage-delay check-fanout check-floorplan check-vt-share check-xprop check-flat-timing \
   check-scan-shift
 
-check-stage-delay: $(STAGE_TILE) $(STAGE_TOP)
-	@$(call run_check,stage_delay,\
-	  STAGE_TILE=$(STAGE_TILE) STAGE_TOP=$(STAGE_TOP) \
-	  STAGE_TILE_SPEF=$(STAGE_TILE_SPEF) STAGE_TOP_SPEF=$(STAGE_TOP_SPEF) \
-	  STAGE_TOP_MACRO_LEFS=$(TILE_ABSTRACT_LEF) STAGE_TOP_MACRO_LIBS=$(TILE_ABSTRACT_LIB) \
-	  STAGE_SPREAD_LIMIT=$(STAGE_SPREAD_LIMIT) STAGE_LOGIC_LIMIT=$(STAGE_LOGIC_LIMIT) \
-	  $(CHECK_STA) checks/stage_delay.tcl)
+# $(call stage_delay,FOLDER,TABLE) runs the check, keeps the full path of
+# each stage in FOLDER, and writes its table to TABLE if one is named.
+stage_delay = STAGE_TILE=$(STAGE_TILE) STAGE_TOP=$(STAGE_TOP) \
+  STAGE_TILE_SPEF=$(STAGE_TILE_SPEF) STAGE_TOP_SPEF=$(STAGE_TOP_SPEF) \
+  STAGE_TOP_MACRO_LEFS=$(TILE_ABSTRACT_LEF) STAGE_TOP_MACRO_LIBS=$(TILE_ABSTRACT_LIB) \
+  STAGE_TILE_PATHS=$(1)/stage_delay_wga_tile.paths STAGE_TOP_PATHS=$(1)/stage_delay_wga_top.paths \
+  STAGE_SPREAD_LIMIT=$(STAGE_SPREAD_LIMIT) STAGE_LOGIC_LIMIT=$(STAGE_LOGIC_LIMIT) \
+  STAGE_THREADS=$(THREADS) STAGE_TABLE=$(2) $(CHECK_STA) checks/stage_delay.tcl
+
+check-stage-delay: $(STAGE_TILE) $(STAGE_TOP) $(STAGE_TILE_SPEF) $(STAGE_TOP_SPEF) $(TILE_ABSTRACT_LEF) \
+  $(TILE_ABSTRACT_LIB)
+	@$(call run_check,stage_delay,$(call stage_delay,$(CHECKS),))
 
 # Fan-out reads netlists, the top's with the tile's inside it, so that the
 # loads behind each tile pin are counted.
 FANOUT_LIMIT ?= 24
 check-fanout: check-fanout-tile check-fanout-top
 
+# $(call fanout_tile,TABLE) and $(call fanout_top,TABLE) run the check of
+# one level, and write its table to TABLE if one is named.
+fanout_tile = FANOUT_LEVEL=wga_tile FANOUT_DESIGN=$(CHECK_TILE_NETLIST) FANOUT_LIMIT=$(FANOUT_LIMIT) \
+  FANOUT_TABLE=$(1) $(call check_tool,$(CHECK_TILE_NETLIST)) checks/fanout.tcl
+fanout_top = FANOUT_LEVEL=wga_top FANOUT_DESIGN=$(CHECK_TOP_NETLIST) FANOUT_NETLISTS=$(CHECK_TILE_NETLIST) \
+  FANOUT_LIMIT=$(FANOUT_LIMIT) FANOUT_TABLE=$(1) $(CHECK_STA) checks/fanout.tcl
+
 check-fanout-tile: $(CHECK_TILE_NETLIST)
-	@$(call run_check,fanout_wga_tile,\
-	  FANOUT_LEVEL=wga_tile FANOUT_DESIGN=$< FANOUT_LIMIT=$(FANOUT_LIMIT) \
-	  $(call check_tool,$<) checks/fanout.tcl)
+	@$(call run_check,fanout_wga_tile,$(call fanout_tile,))
 
 check-fanout-top: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
-	@$(call run_check,fanout_wga_top,\
-	  FANOUT_LEVEL=wga_top FANOUT_DESIGN=$< FANOUT_NETLISTS=$(CHECK_TILE_NETLIST) \
-	  FANOUT_LIMIT=$(FANOUT_LIMIT) $(CHECK_STA) checks/fanout.tcl)
+	@$(call run_check,fanout_wga_top,$(call fanout_top,))
 
-# floorplan, pins, layers, keep-outs and scan chains of the placed layouts
+# floorplan, pins, layers, keep-outs and scan chains of the layouts
 FLOOR_HALO ?= 0.54
 check-floorplan: check-floorplan-tile check-floorplan-top
 
@@ -102,8 +118,8 @@ check-xprop: $(XPROP_FILES)
 
 # Flat timing of the top with every tile inside it, from the routed
 # netlists and their extracted parasitics, in both modes.
-FLAT_TILE_SPEF ?= $(TILE)/6_final.spef
-FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
+FLAT_TILE_SPEF ?= $(CHECK_TILE_SPEF)
+FLAT_TOP_SPEF ?= $(CHECK_TOP_SPEF)
 FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
 FLAT_SKEW_LIMIT ?= 120
@@ -148,3 +164,4 @@ check-scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) checks/scan_shi
 	    --out $(SCAN_SHIFT)/wga_top && \
 	  $(call SIM_NETLIST,scan_shift_tb,\
 	    $(call scan_shift_files,wga_top,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST))))
+
