@@ -4,20 +4,28 @@ CHECKS := $(BUILD)/checks
 CHECK_STA := sta -no_init -no_splash -threads $(THREADS) -exit
 CHECK_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# Inputs of each level. Point the layouts at the latest stage the flow
-# makes, and the netlists at the routed ones once they exist.
-CHECK_TILE_NETLIST ?= $(TILE)/6_final.v
-CHECK_TOP_NETLIST ?= $(TOP)/6_final.v
-CHECK_TILE_LAYOUT ?= $(TILE)/4_cts.def
-CHECK_TOP_LAYOUT ?= $(TOP)/4_cts.def
-TILE_ABSTRACT_LEF ?= $(TILE)/abstract/wga_tile.lef
-TILE_ABSTRACT_LIB ?= $(TILE)/abstract/wga_tile.ss.lib
+# Inputs of each level. Every check reads the routed views by default. Set
+# CHECK_TILE_DIR and CHECK_TOP_DIR to check another build's views, or point
+# one variable at an earlier view, such as CHECK_TOP_LAYOUT=$(TOP)/3_place.def.
+CHECK_TILE_DIR ?= $(TILE)
+CHECK_TOP_DIR ?= $(TOP)
+CHECK_TILE_NETLIST ?= $(CHECK_TILE_DIR)/6_final.v
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_DIR)/6_final.v
+CHECK_TILE_LAYOUT ?= $(CHECK_TILE_DIR)/6_final.def
+CHECK_TOP_LAYOUT ?= $(CHECK_TOP_DIR)/6_final.def
+CHECK_TILE_SPEF ?= $(CHECK_TILE_DIR)/6_final.spef
+CHECK_TOP_SPEF ?= $(CHECK_TOP_DIR)/6_final.spef
+TILE_ABSTRACT_LEF ?= $(CHECK_TILE_DIR)/abstract/wga_tile.lef
+TILE_ABSTRACT_LIB ?= $(CHECK_TILE_DIR)/abstract/wga_tile.ss.lib
 
-# stage delays, from netlists or from layouts with parasitics
-STAGE_TILE ?= $(TILE)/1_synth.v
-STAGE_TOP ?= $(TOP)/1_synth.v
-STAGE_TILE_SPEF ?=
-STAGE_TOP_SPEF ?=
+# Stage delays. A routed layout is timed with the extracted parasitics
+# beside it, an earlier layout with wires estimated from the placement, and
+# a netlist without wires. The top holds the tile as its routed abstract.
+STAGE_TILE ?= $(CHECK_TILE_LAYOUT)
+STAGE_TOP ?= $(CHECK_TOP_LAYOUT)
+stage_spef = $(patsubst %/6_final.def,%/6_final.spef,$(filter %/6_final.def,$(1)))
+STAGE_TILE_SPEF ?= $(call stage_spef,$(STAGE_TILE))
+STAGE_TOP_SPEF ?= $(call stage_spef,$(STAGE_TOP))
 STAGE_SPREAD_LIMIT ?= 143
 # The figures run from the launching clock pin, so they hold the flop's
 # clock-to-output too: 500 ps of logic plus 84 ps for an LVT scan flop at SS.
@@ -40,30 +48,38 @@ run_check = mkdir -p $(CHECKS); \
 checks: check-stage-delay check-fanout check-floorplan check-vt-share check-xprop check-flat-timing \
   check-scan-shift
 
-check-stage-delay: $(STAGE_TILE) $(STAGE_TOP)
-	@$(call run_check,stage_delay,\
-	  STAGE_TILE=$(STAGE_TILE) STAGE_TOP=$(STAGE_TOP) \
-	  STAGE_TILE_SPEF=$(STAGE_TILE_SPEF) STAGE_TOP_SPEF=$(STAGE_TOP_SPEF) \
-	  STAGE_TOP_MACRO_LEFS=$(TILE_ABSTRACT_LEF) STAGE_TOP_MACRO_LIBS=$(TILE_ABSTRACT_LIB) \
-	  STAGE_SPREAD_LIMIT=$(STAGE_SPREAD_LIMIT) STAGE_LOGIC_LIMIT=$(STAGE_LOGIC_LIMIT) \
-	  $(CHECK_STA) checks/stage_delay.tcl)
+# $(call stage_delay,FOLDER,TABLE) runs the check, keeps the full path of
+# each stage in FOLDER, and writes its table to TABLE if one is named.
+stage_delay = STAGE_TILE=$(STAGE_TILE) STAGE_TOP=$(STAGE_TOP) \
+  STAGE_TILE_SPEF=$(STAGE_TILE_SPEF) STAGE_TOP_SPEF=$(STAGE_TOP_SPEF) \
+  STAGE_TOP_MACRO_LEFS=$(TILE_ABSTRACT_LEF) STAGE_TOP_MACRO_LIBS=$(TILE_ABSTRACT_LIB) \
+  STAGE_TILE_PATHS=$(1)/stage_delay_wga_tile.paths STAGE_TOP_PATHS=$(1)/stage_delay_wga_top.paths \
+  STAGE_SPREAD_LIMIT=$(STAGE_SPREAD_LIMIT) STAGE_LOGIC_LIMIT=$(STAGE_LOGIC_LIMIT) \
+  STAGE_THREADS=$(THREADS) STAGE_TABLE=$(2) $(CHECK_STA) checks/stage_delay.tcl
+
+check-stage-delay: $(STAGE_TILE) $(STAGE_TOP) $(STAGE_TILE_SPEF) $(STAGE_TOP_SPEF) $(TILE_ABSTRACT_LEF) \
+  $(TILE_ABSTRACT_LIB)
+	@$(call run_check,stage_delay,$(call stage_delay,$(CHECKS),))
 
 # Fan-out reads netlists, the top's with the tile's inside it, so that the
 # loads behind each tile pin are counted.
 FANOUT_LIMIT ?= 24
 check-fanout: check-fanout-tile check-fanout-top
 
+# $(call fanout_tile,TABLE) and $(call fanout_top,TABLE) run the check of
+# one level, and write its table to TABLE if one is named.
+fanout_tile = FANOUT_LEVEL=wga_tile FANOUT_DESIGN=$(CHECK_TILE_NETLIST) FANOUT_LIMIT=$(FANOUT_LIMIT) \
+  FANOUT_TABLE=$(1) $(call check_tool,$(CHECK_TILE_NETLIST)) checks/fanout.tcl
+fanout_top = FANOUT_LEVEL=wga_top FANOUT_DESIGN=$(CHECK_TOP_NETLIST) FANOUT_NETLISTS=$(CHECK_TILE_NETLIST) \
+  FANOUT_LIMIT=$(FANOUT_LIMIT) FANOUT_TABLE=$(1) $(CHECK_STA) checks/fanout.tcl
+
 check-fanout-tile: $(CHECK_TILE_NETLIST)
-	@$(call run_check,fanout_wga_tile,\
-	  FANOUT_LEVEL=wga_tile FANOUT_DESIGN=$< FANOUT_LIMIT=$(FANOUT_LIMIT) \
-	  $(call check_tool,$<) checks/fanout.tcl)
+	@$(call run_check,fanout_wga_tile,$(call fanout_tile,))
 
 check-fanout-top: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
-	@$(call run_check,fanout_wga_top,\
-	  FANOUT_LEVEL=wga_top FANOUT_DESIGN=$< FANOUT_NETLISTS=$(CHECK_TILE_NETLIST) \
-	  FANOUT_LIMIT=$(FANOUT_LIMIT) $(CHECK_STA) checks/fanout.tcl)
+	@$(call run_check,fanout_wga_top,$(call fanout_top,))
 
-# floorplan, pins, layers, keep-outs and scan chains of the placed layouts
+# floorplan, pins, layers, keep-outs and scan chains of the layouts
 FLOOR_HALO ?= 0.54
 check-floorplan: check-floorplan-tile check-floorplan-top
 
@@ -148,8 +164,8 @@ check-xprop-top-final: $(XPROP_TOP_FINAL) $(XPROP_TILE_FINAL) checks/xprop/wga_x
 
 # Flat timing of the top with every tile inside it, from the routed
 # netlists and their extracted parasitics, in both modes.
-FLAT_TILE_SPEF ?= $(TILE)/6_final.spef
-FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
+FLAT_TILE_SPEF ?= $(CHECK_TILE_SPEF)
+FLAT_TOP_SPEF ?= $(CHECK_TOP_SPEF)
 FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
 FLAT_SKEW_LIMIT ?= 120
@@ -230,3 +246,53 @@ ir-bumps:
 	  { signoff run $(IR_BUMP_CONFIG) --only $(IR_BUMP_CHECKS) --out $(IR_BUMP_OUT) -j $(THREADS) || true; } && \
 	  python3 checks/ir_bumps.py verdict --report $(IR_BUMP_OUT)/report.json \
 	    --layout $(basename $(IR_BUMP_CONFIG)).json)
+
+# Hand-over reports: the stage-delay table and the fan-out of both levels,
+# from the same checks on the same inputs. RUN names the run whose databases
+# are read, and DESIGN_COMMIT the commit that they were built from. A report
+# holds the check's verdict, so a failing check still gives one; a check
+# that makes no table fails the target.
+REPORTS := $(BUILD)/reports
+RUN ?=
+ifneq ($(filter reports reports-commit,$(MAKECMDGOALS)),)
+  ifeq ($(RUN),)
+    $(error reports: name the run whose databases are read, such as RUN=10)
+  endif
+endif
+DESIGN_COMMIT ?= $(shell git rev-parse --short HEAD)
+report_commit = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- checks constraints), with uncommitted changes to checks/ or constraints/)
+report_command = $(strip make reports $(sort $(filter-out -%,$(MAKEOVERRIDES))))
+
+# $(call report_header,TITLE)
+report_header = printf '%s\n' '$(1)' '' \
+  'Generated by `$(report_command)`' \
+  'at commit $(report_commit). Do not edit.' \
+  'Run $(RUN), from the routed databases of the design at commit $(DESIGN_COMMIT).'
+
+# $(call report_table,NAME,COMMAND) runs a check and keeps its table only if
+# it ends in a verdict.
+report_table = echo "reports: $(1)"; ( $(2) ) > $(REPORTS)/$(1).log 2>&1 || true; \
+  if ! tail -n 1 $(REPORTS)/$(1).table 2>/dev/null | grep -q '^CHECK '; then \
+    echo "reports: $(1) made no table, see $(REPORTS)/$(1).log"; tail -n 5 $(REPORTS)/$(1).log; exit 1; fi; \
+  tail -n 1 $(REPORTS)/$(1).table
+
+.PHONY: reports reports-commit
+reports: $(STAGE_TILE) $(STAGE_TOP) $(STAGE_TILE_SPEF) $(STAGE_TOP_SPEF) $(TILE_ABSTRACT_LEF) \
+  $(TILE_ABSTRACT_LIB) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
+	@rm -rf $(REPORTS); mkdir -p $(REPORTS)
+	@$(call report_table,stage_delay,$(call stage_delay,$(REPORTS),$(REPORTS)/stage_delay.table))
+	@{ $(call report_header,Stage delays of the routed layouts); cat $(REPORTS)/stage_delay.table; } \
+	  > $(REPORTS)/stage_delay.txt
+	@$(call report_table,fanout_wga_tile,$(call fanout_tile,$(REPORTS)/fanout_wga_tile.table))
+	@$(call report_table,fanout_wga_top,$(call fanout_top,$(REPORTS)/fanout_wga_top.table))
+	@{ $(call report_header,Register fan-out of the routed netlists); echo; \
+	  cat $(REPORTS)/fanout_wga_tile.table; echo; cat $(REPORTS)/fanout_wga_top.table; } > $(REPORTS)/fanout.txt
+	@echo "reports: $(REPORTS)/stage_delay.txt $(REPORTS)/fanout.txt"
+
+# Copy the reports of run RUN into runs/, to be committed.
+reports-commit:
+	@for name in stage_delay fanout; do \
+	  if ! grep -q '^Run $(RUN), ' $(REPORTS)/$$name.txt 2>/dev/null; then \
+	    echo "reports-commit: $(REPORTS)/$$name.txt is not of run $(RUN); run make reports RUN=$(RUN) first"; \
+	    exit 1; fi; \
+	  cp $(REPORTS)/$$name.txt runs/$$name.txt; echo "reports-commit: runs/$$name.txt"; done
