@@ -29,7 +29,9 @@ STAGE_TOP_SPEF ?= $(call stage_spef,$(STAGE_TOP))
 STAGE_SPREAD_LIMIT ?= 143
 # The figures run from the launching clock pin, so they hold the flop's
 # clock-to-output too: 500 ps of logic plus 84 ps for an LVT scan flop at SS.
-STAGE_LOGIC_LIMIT ?= 584
+# They also carry the constraints' 5% late derate, which the plan's budget
+# leaves out, so that budget is taken 5% larger (584 ps x 1.05).
+STAGE_LOGIC_LIMIT ?= 613
 
 # Pick the timer for a design file: OpenROAD reads a layout, the plain
 # timer a netlist.

@@ -27,14 +27,19 @@ estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 
-# Repair setup, then hold with a margin of 12 ps, since sign-off reads hold
-# about 2 ps worse than the flow, and a tile's boundary paths read a few ps
-# worse again in flat timing at the top. Inputs may change 40 ps before the mean edge, so each boundary
-# input needs about 80 ps of delay at FF. The platform bars the hold cells
+# Repair setup with a margin of 75 ps, so that no arithmetic stage ends
+# more than the specification's 143 ps above the fastest once routed. At a
+# margin of 10 ps routing left the slowest stages at 648 ps against a
+# fastest of 466 ps.
+#
+# Repair hold with a margin of 12 ps, since sign-off reads hold about 2 ps
+# worse than the flow, and a tile's boundary paths read a few ps worse again
+# in flat timing at the top. Inputs may change 40 ps before the mean edge,
+# so each boundary input needs about 80 ps of delay at FF. The platform bars the hold cells
 # (HB*xp67) along with its smallest cells. They are freed for this repair
 # alone, because they give the most delay for their area.
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 75
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 12
 set_dont_use $hold_cells

@@ -28,7 +28,7 @@ report_tile_clocks 5_global
 # Repair on the global routes, then legalize and reroute what moved.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 70
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 12
 set_dont_use $hold_cells
