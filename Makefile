@@ -184,10 +184,11 @@ bench-rtl:
 	@$(call run,bench-rtl,$(BUILD)/tb/run.log,tb/run.sh all)
 
 # every level from a clean checkout to GDS, then the whole sign-off and the
-# project's own checks
-signoff: signoff-tile signoff-top checks
+# project's own checks and the hand-off views
+signoff: signoff-tile signoff-top checks handoff
 
 # the README's test command
 ci:
 	@tests/run_ci.sh
 include checks/checks.mk
+include flow/handoff/handoff.mk
