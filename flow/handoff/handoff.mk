@@ -1,14 +1,18 @@
 # Hand-off views of both levels
 
-# inputs: the signed-off routed databases
+# inputs: the signed-off routed databases and sign-off's figures
 HANDOFF_TILE_DIR ?= $(TILE)
 HANDOFF_TOP_DIR ?= $(TOP)
+HANDOFF_TILE_REPORT ?= $(BUILD)/signoff/wga_tile/report.json
+HANDOFF_TOP_REPORT ?= $(BUILD)/signoff/wga_top/report.json
+HANDOFF_TOLERANCE_PS ?= 3
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_TILE := $(HANDOFF)/wga_tile
 HANDOFF_TOP := $(HANDOFF)/wga_top
 HANDOFF_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+HANDOFF_READBACK_STA := sta -no_init -no_splash -threads 1 -exit
 HANDOFF_CELL_LEFS := TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)"
 
 # Run a step with its log in a file, and tell its time and peak memory.
@@ -23,8 +27,8 @@ handoff_step = mkdir -p $(dir $(2)); \
 HANDOFF_VIEWS = $(foreach level,wga_tile wga_top,$(addprefix $(HANDOFF)/$(level)/$(level),\
   .gds .lef .v .pg.v .ss.lib .ff.lib .ss.spef .ff.spef .func.sdc .shift.sdc) $(HANDOFF)/$(level)/README.txt)
 
-.PHONY: handoff handoff-views
-handoff: handoff-views
+.PHONY: handoff handoff-views handoff-readback
+handoff: handoff-readback
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -111,3 +115,16 @@ $(HANDOFF_TILE)/README.txt: $(HANDOFF_TILE)/wga_tile.func.sdc $(HANDOFF_TILE)/wg
 $(HANDOFF_TOP)/README.txt: $(HANDOFF_TOP)/wga_top.func.sdc $(HANDOFF_TOP)/wga_top.shift.sdc \
   $(HANDOFF_TOP)/wga_top.lef flow/handoff/readme.py
 	@$(call handoff_readme,wga_top,$(HANDOFF_TOP_DIR),$@)
+
+# Read the views back as the chip team will, and compare the slack with
+# sign-off's. The timing sessions share the threads.
+handoff-readback: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_LOGS)
+	@status=0; /usr/bin/time -o $(HANDOFF_LOGS)/readback.log.time -f '%e %M' \
+	  $(PYTHON_EXE) flow/handoff/readback.py --folder $(HANDOFF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --sta "$(HANDOFF_READBACK_STA)" --jobs $(THREADS) --logs $(HANDOFF_LOGS) \
+	  --report wga_tile $(HANDOFF_TILE_REPORT) --report wga_top $(HANDOFF_TOP_REPORT) \
+	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) 2>&1 | tee $(HANDOFF_LOGS)/readback.log || status=$$?; \
+	read seconds kilobytes < $(HANDOFF_LOGS)/readback.log.time; \
+	echo "handoff-readback: done in $$seconds s, peak $$(( kilobytes / 1024 )) MB, log $(HANDOFF_LOGS)/readback.log"; \
+	tail -n 1 $(HANDOFF_LOGS)/readback.log | grep -q '^CHECK handoff_readback PASS$$' && exit $$status
