@@ -157,14 +157,27 @@ def check_layout(level, folder, technology, failures, tile_gds):
         name = layer_names[layer]
         pins = region(lef, macro, layer, [PIN_DATATYPE])
         blocked = region(lef, macro, layer, [OBSTRUCTION_DATATYPE])
-        metal = region(gds, top, layer, [0, PIN_DATATYPE])
         if not blocked.is_empty():
             obstructed.append(name)
-        uncovered = pins - metal
-        failures.check(uncovered.is_empty(), f"{level}: {uncovered.count()} LEF pin shapes on {name} without GDS metal")
-        open_metal = metal - pins - blocked
-        failures.check(open_metal.is_empty(),
-                       f"{level}: {open_metal.count()} GDS shapes on {name} outside the LEF's pins and obstructions")
+
+        # Where the LEF covers the whole outline, the metal's extent tells enough
+        if lef_box is not None and (db.Region(lef_box) - blocked - pins).is_empty():
+            extent = db.Box()
+            for datatype in (0, PIN_DATATYPE):
+                index = gds.find_layer(layer, datatype)
+                if index is not None:
+                    extent += top.bbox(index)
+            failures.check(lef_box.contains(extent.p1) and lef_box.contains(extent.p2),
+                           f"{level}: GDS metal on {name} reaches outside the outline")
+            metal = region(gds, top, layer, [0, PIN_DATATYPE]) if not pins.is_empty() else None
+        else:
+            metal = region(gds, top, layer, [0, PIN_DATATYPE])
+            open_metal = metal - pins - blocked
+            failures.check(open_metal.is_empty(),
+                           f"{level}: {open_metal.count()} GDS shapes on {name} outside the LEF's pins and obstructions")
+        if metal is not None:
+            uncovered = pins - metal
+            failures.check(uncovered.is_empty(), f"{level}: {uncovered.count()} LEF pin shapes on {name} without GDS metal")
 
     figures = {
         "cells": len(called),
