@@ -21,7 +21,7 @@ HANDOFF_CELL_LEFS := TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)"
 handoff_step = mkdir -p $(dir $(2)); \
   if ! /usr/bin/time -o $(2).time -f '%e %M' env $(3) > $(2) 2>&1; then \
     echo "$(1): FAILED, see $(2)"; tail -n 20 $(2); exit 1; fi; \
-  read seconds kilobytes < $(2).time; \
+  read seconds kilobytes < <(tail -n 1 $(2).time); \
   echo "$(1): done in $$seconds s, peak $$(( kilobytes / 1024 )) MB, log $(2)"
 
 HANDOFF_VIEWS = $(foreach level,wga_tile wga_top,$(addprefix $(HANDOFF)/$(level)/$(level),\
@@ -125,6 +125,6 @@ handoff-readback: $(HANDOFF_VIEWS)
 	  --sta "$(HANDOFF_READBACK_STA)" --jobs $(THREADS) --logs $(HANDOFF_LOGS) \
 	  --report wga_tile $(HANDOFF_TILE_REPORT) --report wga_top $(HANDOFF_TOP_REPORT) \
 	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) 2>&1 | tee $(HANDOFF_LOGS)/readback.log || status=$$?; \
-	read seconds kilobytes < $(HANDOFF_LOGS)/readback.log.time; \
+	read seconds kilobytes < <(tail -n 1 $(HANDOFF_LOGS)/readback.log.time); \
 	echo "handoff-readback: done in $$seconds s, peak $$(( kilobytes / 1024 )) MB, log $(HANDOFF_LOGS)/readback.log"; \
 	tail -n 1 $(HANDOFF_LOGS)/readback.log | grep -q '^CHECK handoff_readback PASS$$' && exit $$status

@@ -132,24 +132,25 @@ def check_layout(level, folder, technology, failures, tile_gds):
                    f"{level}: GDS outline {gds_box} differs from LEF outline {lef_box}")
 
     # pin names and layers
+    layer_names = {}
+    for index in lef.layer_indexes():
+        info = lef.get_info(index)
+        layer_names.setdefault(info.layer, info.name.split(".")[0])
     gds_labels = labels(gds, top)
     lef_labels = labels(lef, macro)
     gds_signals = {label for label in gds_labels if label[0] not in SUPPLIES}
     lef_signals = {label for label in lef_labels if label[0] not in SUPPLIES}
-    only_gds = sorted(gds_signals - lef_signals)
-    only_lef = sorted(lef_signals - gds_signals)
+    only_gds = [f"{name} on {layer_names.get(layer, layer)}" for name, layer in sorted(gds_signals - lef_signals)]
+    only_lef = [f"{name} on {layer_names.get(layer, layer)}" for name, layer in sorted(lef_signals - gds_signals)]
     failures.check(not only_gds and not only_lef,
-                   f"{level}: pins differ, GDS only {only_gds[:5]}, LEF only {only_lef[:5]}")
+                   f"{level}: pins differ, GDS only {', '.join(only_gds[:5]) or 'none'}, "
+                   f"LEF only {', '.join(only_lef[:5]) or 'none'}")
     lef_supplies = {name for name, layer in lef_labels if name in SUPPLIES}
     gds_supplies = {name for name, layer in gds_labels if name in SUPPLIES}
     failures.check(lef_supplies == SUPPLIES and gds_supplies == SUPPLIES,
                    f"{level}: supply pins LEF {sorted(lef_supplies)}, GDS {sorted(gds_supplies)}")
 
     # pin shapes on the GDS metal, and GDS metal under the LEF's pins or obstructions
-    layer_names = {}
-    for index in lef.layer_indexes():
-        info = lef.get_info(index)
-        layer_names.setdefault(info.layer, info.name.split(".")[0])
     metals = sorted({info.layer for info in (gds.get_info(index) for index in gds.layer_indexes())
                      if info.datatype in (0, PIN_DATATYPE) and layer_names.get(info.layer, "").startswith("M")})
     obstructed = []
@@ -334,8 +335,11 @@ def main():
     # Compare with sign-off's figures
     reports = {}
     for level, path in arguments.report:
-        with open(path) as file:
-            reports[level] = json.load(file).get("figures", {})
+        try:
+            with open(path) as file:
+                reports[level] = json.load(file).get("figures", {})
+        except (OSError, ValueError) as error:
+            failures.check(False, f"{level}: no sign-off figures in {path}: {error}")
     rows = []
     for level in LEVELS:
         for mode in MODES:
@@ -366,4 +370,8 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except Exception as error:
+        print(f"CHECK handoff_readback FAIL: {type(error).__name__}: {error}")
+        sys.exit(1)
