@@ -14,6 +14,7 @@ HANDOFF_TOP := $(HANDOFF)/wga_top
 HANDOFF_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_READBACK_STA := sta -no_init -no_splash -threads 1 -exit
 HANDOFF_CELL_LEFS := TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)"
+export TT_LIB_FILES := $(foreach vt,LVT SLVT RVT,$(call asap7_libs,$(vt),TT))
 
 # Run a step with its log in a file, and tell its time and peak memory.
 # $(call handoff_step,NAME,LOG,COMMAND), where COMMAND may begin with
@@ -25,7 +26,8 @@ handoff_step = mkdir -p $(dir $(2)); \
   echo "$(1): done in $$seconds s, peak $$(( kilobytes / 1024 )) MB, log $(2)"
 
 HANDOFF_VIEWS = $(foreach level,wga_tile wga_top,$(addprefix $(HANDOFF)/$(level)/$(level),\
-  .gds .lef .v .pg.v .ss.lib .ff.lib .ss.spef .ff.spef .func.sdc .shift.sdc) $(HANDOFF)/$(level)/README.txt)
+  .gds .lef .v .pg.v .ss.lib .tt.lib .ff.lib .ss.spef .tt.spef .ff.spef .func.sdc .shift.sdc) \
+  $(HANDOFF)/$(level)/README.txt)
 
 .PHONY: handoff handoff-views handoff-readback
 handoff: handoff-readback
@@ -53,8 +55,8 @@ $(HANDOFF_TOP)/wga_top.lef $(HANDOFF_TOP)/wga_top.pg.v &: $(HANDOFF_TOP_DIR)/6_f
 	  HANDOFF_ODB=$< HANDOFF_MAX_LAYER=$(TOP_MAX_ROUTING_LAYER) HANDOFF_LEF=$(HANDOFF_TOP)/wga_top.lef \
 	  HANDOFF_PG_NETLIST=$(HANDOFF_TOP)/wga_top.pg.v $(call layout,flow/handoff/layout.tcl))
 
-# Extract as sign-off does. The kit has one rule set, so the FF file holds
-# the same extraction as the SS one.
+# Extract as sign-off does. The kit has one rule set, so the TT and FF
+# files hold the same extraction as the SS one.
 $(HANDOFF_TILE)/wga_tile.ss.spef: $(HANDOFF_TILE_DIR)/6_final.def flow/handoff/parasitics.tcl
 	@$(call handoff_step,handoff-spef-wga_tile,$(HANDOFF_LOGS)/wga_tile_spef.log,\
 	  $(HANDOFF_CELL_LEFS) HANDOFF_MACRO_LEFS= HANDOFF_DEF=$< HANDOFF_SPEF=$@ \
@@ -65,8 +67,9 @@ $(HANDOFF_TOP)/wga_top.ss.spef: $(HANDOFF_TOP_DIR)/6_final.def $(HANDOFF_TILE)/w
 	  $(HANDOFF_CELL_LEFS) HANDOFF_MACRO_LEFS=$(HANDOFF_TILE)/wga_tile.lef HANDOFF_DEF=$< HANDOFF_SPEF=$@ \
 	  $(HANDOFF_OPENROAD) flow/handoff/parasitics.tcl)
 
-$(HANDOFF)/%.ff.spef: $(HANDOFF)/%.ss.spef
-	@cp $< $@ && echo "handoff-spef: $@ copied from $(<F)"
+$(HANDOFF)/%.tt.spef $(HANDOFF)/%.ff.spef: $(HANDOFF)/%.ss.spef
+	@cp $< $(HANDOFF)/$*.tt.spef && cp $< $(HANDOFF)/$*.ff.spef && \
+	  echo "handoff-spef: $(*F).tt.spef and $(*F).ff.spef copied from $(<F)"
 
 # Write the timing views one corner a session. The tile's view extracts its
 # own wires, as the abstract that the top was signed off with.
@@ -82,24 +85,29 @@ $(HANDOFF_TOP)/wga_top.%.lib: $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP)/wga_
 	  HANDOFF_MACRO_LIBS=$(HANDOFF_TILE)/wga_tile.$*.lib HANDOFF_VIEW_SDC=constraints/wga_top.views.sdc \
 	  HANDOFF_LIB=$@ $(call layout,flow/handoff/liberty.tcl))
 
-# Resolve each mode's constraints on the routed design at both corners
+# Resolve each mode's constraints on the routed design at every corner
 $(HANDOFF_TILE)/wga_tile.%.sdc: $(HANDOFF_TILE_DIR)/6_final.def $(HANDOFF_TILE)/wga_tile.ss.spef \
-  $(HANDOFF_TILE)/wga_tile.ff.spef constraints/wga_tile.%.sdc $(TILE_SDC_FILES) flow/handoff/sdc.tcl
+  $(HANDOFF_TILE)/wga_tile.tt.spef $(HANDOFF_TILE)/wga_tile.ff.spef constraints/wga_tile.%.sdc $(TILE_SDC_FILES) \
+  flow/handoff/sdc.tcl
 	@$(call handoff_step,handoff-sdc-wga_tile-$*,$(HANDOFF_LOGS)/wga_tile_$*_sdc.log,\
 	  $(HANDOFF_CELL_LEFS) HANDOFF_LEVEL=wga_tile HANDOFF_MODE=$* HANDOFF_DEF=$< HANDOFF_MACRO_LEFS= \
-	  HANDOFF_MACRO_LIBS_SS= HANDOFF_MACRO_LIBS_FF= \
-	  HANDOFF_SPEF_SS=$(HANDOFF_TILE)/wga_tile.ss.spef HANDOFF_SPEF_FF=$(HANDOFF_TILE)/wga_tile.ff.spef \
+	  HANDOFF_CORNERS="ss tt ff" HANDOFF_MACRO_LIBS_SS= HANDOFF_MACRO_LIBS_TT= HANDOFF_MACRO_LIBS_FF= \
+	  HANDOFF_SPEF_SS=$(HANDOFF_TILE)/wga_tile.ss.spef HANDOFF_SPEF_TT=$(HANDOFF_TILE)/wga_tile.tt.spef \
+	  HANDOFF_SPEF_FF=$(HANDOFF_TILE)/wga_tile.ff.spef \
 	  HANDOFF_MODE_SDC=constraints/wga_tile.$*.sdc HANDOFF_SDC=$@ HANDOFF_BUDGETS=$(HANDOFF_LOGS)/wga_tile_$*.budgets \
 	  $(HANDOFF_OPENROAD) flow/handoff/sdc.tcl)
 
 $(HANDOFF_TOP)/wga_top.%.sdc: $(HANDOFF_TOP_DIR)/6_final.def $(HANDOFF_TOP)/wga_top.ss.spef \
-  $(HANDOFF_TOP)/wga_top.ff.spef $(HANDOFF_TILE)/wga_tile.lef $(HANDOFF_TILE)/wga_tile.ss.lib \
-  $(HANDOFF_TILE)/wga_tile.ff.lib constraints/wga_top.%.sdc $(TOP_SDC_FILES) flow/handoff/sdc.tcl
+  $(HANDOFF_TOP)/wga_top.tt.spef $(HANDOFF_TOP)/wga_top.ff.spef $(HANDOFF_TILE)/wga_tile.lef \
+  $(HANDOFF_TILE)/wga_tile.ss.lib $(HANDOFF_TILE)/wga_tile.tt.lib $(HANDOFF_TILE)/wga_tile.ff.lib \
+  constraints/wga_top.%.sdc $(TOP_SDC_FILES) flow/handoff/sdc.tcl
 	@$(call handoff_step,handoff-sdc-wga_top-$*,$(HANDOFF_LOGS)/wga_top_$*_sdc.log,\
 	  $(HANDOFF_CELL_LEFS) HANDOFF_LEVEL=wga_top HANDOFF_MODE=$* HANDOFF_DEF=$< \
 	  HANDOFF_MACRO_LEFS=$(HANDOFF_TILE)/wga_tile.lef \
-	  HANDOFF_MACRO_LIBS_SS=$(HANDOFF_TILE)/wga_tile.ss.lib HANDOFF_MACRO_LIBS_FF=$(HANDOFF_TILE)/wga_tile.ff.lib \
-	  HANDOFF_SPEF_SS=$(HANDOFF_TOP)/wga_top.ss.spef HANDOFF_SPEF_FF=$(HANDOFF_TOP)/wga_top.ff.spef \
+	  HANDOFF_CORNERS="ss tt ff" HANDOFF_MACRO_LIBS_SS=$(HANDOFF_TILE)/wga_tile.ss.lib \
+	  HANDOFF_MACRO_LIBS_TT=$(HANDOFF_TILE)/wga_tile.tt.lib HANDOFF_MACRO_LIBS_FF=$(HANDOFF_TILE)/wga_tile.ff.lib \
+	  HANDOFF_SPEF_SS=$(HANDOFF_TOP)/wga_top.ss.spef HANDOFF_SPEF_TT=$(HANDOFF_TOP)/wga_top.tt.spef \
+	  HANDOFF_SPEF_FF=$(HANDOFF_TOP)/wga_top.ff.spef \
 	  HANDOFF_MODE_SDC=constraints/wga_top.$*.sdc HANDOFF_SDC=$@ HANDOFF_BUDGETS=$(HANDOFF_LOGS)/wga_top_$*.budgets \
 	  $(HANDOFF_OPENROAD) flow/handoff/sdc.tcl)
 

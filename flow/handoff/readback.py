@@ -13,7 +13,7 @@ import klayout.db as db
 
 LEVELS = ("wga_tile", "wga_top")
 MODES = ("func", "shift")
-CORNERS = ("SS", "FF")
+CORNERS = ("SS", "TT", "FF")
 SUPPLIES = {"VDD", "VSS"}
 PIN_DATATYPE = 251
 LABEL_DATATYPE = 2
@@ -253,8 +253,9 @@ def check_liberty(level, folder, sta, logs, ports_seen, failures):
         log(f"{level} {corner} Liberty: cell {cell}, {len(pins)} pins, arcs "
             + ", ".join(f"{role} {count}" for role, count in sorted(roles.items()))
             + f", {len(unused[corner])} pins without arcs ({' '.join(unused[corner][:3])}{' ...' if len(unused[corner]) > 3 else ''})")
-    if len(unused) == 2:
-        failures.check(unused["SS"] == unused["FF"], f"{level}: SS and FF Liberty differ in the pins without arcs")
+    if len(unused) == len(CORNERS):
+        failures.check(len({tuple(names) for names in unused.values()}) == 1,
+                       f"{level}: the corners' Liberty differ in the pins without arcs")
 
 
 def check_sdc(level, folder, failures):
@@ -343,7 +344,8 @@ def main():
     rows = []
     for level in LEVELS:
         for mode in MODES:
-            for corner, check in (("SS", "setup"), ("FF", "hold"), ("SS", "hold"), ("FF", "setup")):
+            for corner, check in (("SS", "setup"), ("FF", "hold"), ("SS", "hold"), ("FF", "setup"),
+                                  ("TT", "setup"), ("TT", "hold")):
                 key = f"{check}_slack_{mode}_{corner}_ns"
                 signed = reports.get(level, {}).get(key)
                 measured = slacks.get((level, mode, corner), {}).get(check)

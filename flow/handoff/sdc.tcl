@@ -1,11 +1,12 @@
 # Hand-off constraints
 
-# Time the routed design at both corners. The layout, not the netlist, tells
-# the clock helper which cells are hardened blocks, whose clock pins it
-# leaves out of the mean.
+# Time the routed design at every corner. The layout, not the netlist,
+# tells the clock helper which cells are hardened blocks, whose clock pins
+# it leaves out of the mean.
 set level $::env(HANDOFF_LEVEL)
-define_corners ss ff
-foreach corner {ss ff} {
+set corners $::env(HANDOFF_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
   set upper [string toupper $corner]
   foreach file [concat $::env(${upper}_LIB_FILES) $::env(HANDOFF_MACRO_LIBS_$upper)] {
     read_liberty -corner $corner $file
@@ -16,12 +17,12 @@ foreach lef [concat $::env(SC_LEF) $::env(HANDOFF_MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(HANDOFF_DEF)
-foreach corner {ss ff} {
+foreach corner $corners {
   read_spef -corner $corner $::env(HANDOFF_SPEF_[string toupper $corner])
 }
 
 # Read the mode's constraints behind the built tree. Each port budget then
-# counts from the register clock pin nearest the mean arrival at both corners.
+# counts from the register clock pin nearest the mean arrival at all corners.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODE_SDC)
 set_propagated_clock [all_clocks]
@@ -62,7 +63,7 @@ foreach clock [all_clocks] {
     error "sdc: $name has [llength $references] reference pins in $sdc"
   }
   set pin [get_pins [lindex $references 0]]
-  foreach corner {ss ff} {
+  foreach corner $corners {
     set mean [mean_clock_arrival $name $corner]
     set at [rising_arrival $pin $corner]
     puts $budgets [format "%-10s %-6s %-4s %10.1f %10.1f %8.1f  %s" $::env(HANDOFF_MODE) $name \
