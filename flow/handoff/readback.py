@@ -265,7 +265,8 @@ def check_sdc(level, folder, failures):
         found = [word for word in ("source", "/opt", "at_mean_arrival") if word in text]
         failures.check(not found, f"{level} {mode} SDC holds {found}")
         references = set(re.findall(r"-reference_pin \[get_pins \{([^}]+)\}", text))
-        log(f"{level} {mode} SDC: {len(text.splitlines())} lines, no source, reference pins {' '.join(sorted(references))}")
+        log(f"{level} {mode} SDC: {len(text.splitlines())} lines, {'holds ' + ' '.join(found) if found else 'stands alone'}, "
+            f"reference pins {' '.join(sorted(references))}")
 
 
 def timing_jobs(folder):
