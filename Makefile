@@ -6,6 +6,8 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 THREADS := 4
+SIGNOFF_JOBS := 6
+SIGNOFF_FLAGS ?=
 BUILD := build
 TILE := $(BUILD)/wga_tile
 TOP := $(BUILD)/wga_top
@@ -133,9 +135,11 @@ equiv-top: $(TOP)/6_final.v $(TOP)/1_synth.v
 	@$(call run,equiv-top,$(TOP)/logs/equiv.log,\
 	  $(call equivalence,wga_top,$(TOP_RTL),$(TOP)/6_final.v,$(TOP)/stages,$(TOP)/equiv))
 
-# Sign off the routed tile. One whole run at a time fits this machine.
+# Sign off the routed tile, one whole run at a time. SIGNOFF_FLAGS takes
+# --record or --release.
 signoff-tile: $(TILE)/1_synth.v $(TILE)/6_final.def $(TILE)/6_final.gds
-	@$(call run,signoff-tile,$(BUILD)/signoff/wga_tile.log,signoff run signoff/wga_tile.toml)
+	@$(call run,signoff-tile,$(BUILD)/signoff/wga_tile.log,\
+	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/wga_tile.toml)
 
 early-tile: $(TILE)/3_place.def
 	@$(call run,early-tile,$(TILE)/logs/early.log,signoff run signoff/wga_tile.toml --early $<)
@@ -184,8 +188,8 @@ bench-rtl:
 	@$(call run,bench-rtl,$(BUILD)/tb/run.log,tb/run.sh all)
 
 # every level from a clean checkout to GDS, then the whole sign-off and the
-# project's own checks and the hand-off views
-signoff: signoff-tile signoff-top checks handoff
+# project's own checks, the IR drop fed at bumps and the hand-off views
+signoff: signoff-tile signoff-top checks ir-bumps handoff
 
 # the README's test command
 ci:

@@ -90,7 +90,7 @@ route-top: $(TOP_FINAL) $(TOP)/final.png
 signoff-top: $(TOP)/1_synth.v $(TOP_FINAL) $(TILE)/6_final.gds $(TILE_VIEWS)
 	@while pgrep -f '/opt/[s]ignoff run' > /dev/null; do \
 	  echo "signoff-top: waiting for another sign-off to end"; sleep 60; done
-	@$(call run,signoff-top,$(BUILD)/signoff/wga_top.log,signoff run -j $(THREADS) signoff/wga_top.toml)
+	@$(call run,signoff-top,$(BUILD)/signoff/wga_top.log,signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/wga_top.toml)
 
 # layout pictures, each kept under 300 KB
 image = $(call run,$(1),$(2),QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(4)" \
