@@ -106,6 +106,15 @@ WNS and hold are at SS and FF after the stage reached.
      - 0
      - 0
      - 3,747.0 (top's own cells)
+   * - 11
+     - both
+     - 6_final, own checks
+     - tile +26.6, top +82.3 (flow)
+     - 0
+     - tile +10.8, top +9.0 (flow)
+     - 0
+     - 0
+     - tile 1,771.8 with taps, control strip 3,661.4
    * - 05
      - both
      - own checks
