@@ -69,7 +69,8 @@
       "+test=regport +seed=5",
       "+test=resets +seed=7",
       "+test=reset_transfer +seed=11",
-      "+test=reset_beats +seed=13"
+      "+test=reset_beats +seed=13",
+      "+test=blocks +seed=19"
     ]
   },
   "spec": "doc/interface.rst",

@@ -78,6 +78,80 @@ module wga_tb;
     .scan_out(scan_out)
   );
 
+  // a tile alone, driven through its own ports
+  logic single_reset = 1'b1;
+  logic [G_W-1:0] single_g = '0;
+  logic [H_W-1:0] single_h = '0;
+  logic [CTL_W-1:0] single_ctl = '0;
+  logic [DRAIN_W-1:0] single_drain_in = '0;
+  logic single_reset_out;
+  logic [G_W-1:0] single_g_out;
+  logic [H_W-1:0] single_h_out;
+  logic [CTL_W-1:0] single_ctl_out;
+  logic [DRAIN_W-1:0] single_drain_out;
+  logic [TILE_CHAINS-1:0] single_scan_out;
+
+  wga_tile u_single_tile (
+    .core_clk(core_clk),
+    .rst_in(single_reset),
+    .rst_out(single_reset_out),
+    .g_in(single_g),
+    .g_out(single_g_out),
+    .h_in(single_h),
+    .h_out(single_h_out),
+    .ctl_in(single_ctl),
+    .ctl_out(single_ctl_out),
+    .drain_in(single_drain_in),
+    .drain_out(single_drain_out),
+    .scan_en(scan_en),
+    .scan_in('0),
+    .scan_out(single_scan_out)
+  );
+
+  // a sequencer alone, for the carries of its counts
+  logic counter_reset = 1'b1;
+  logic counter_start = 1'b0;
+  logic counter_complete = 1'b0;
+  logic counter_last = 1'b0;
+  logic [31:0] counter_records;
+  logic [31:0] counter_chunks;
+
+  wga_sequencer u_counter_sequencer (
+    .clk(core_clk),
+    .rst_sync(counter_reset),
+    .rst_last(counter_reset),
+    .rst_control(counter_reset),
+    .rst_token(counter_reset),
+    .rst_records({2{counter_reset}}),
+    .rst_chunks({2{counter_reset}}),
+    .rst_status(counter_reset),
+    .final_beat_next(1'b0),
+    .final_beat_accept(1'b0),
+    .stream_ready(),
+    .beat_start(counter_start),
+    .beat_cut(1'b0),
+    .beat_drop(1'b0),
+    .beat_logit(1'b0),
+    .beat_lane(2'd0),
+    .beat_complete(counter_complete),
+    .beat_first_flag(counter_last),
+    .beat_last_flag(counter_last),
+    .record_first(),
+    .match_lane(),
+    .collect(),
+    .issue(),
+    .read_entry(),
+    .read_step(),
+    .read_h('0),
+    .h_token(),
+    .ctl_token(),
+    .flag_errors(),
+    .framing_errors(),
+    .short_chunks(),
+    .records(counter_records),
+    .chunks(counter_chunks)
+  );
+
   // run settings
   string test_name = "workload";
   string case_directory = "tests/cases";
@@ -1659,6 +1733,438 @@ module wga_tb;
       fail($sformatf("%0d planned resets not applied", reset_plan.size()));
   endtask
 
+  // tile alone
+
+  // The tile's drain_in is driven with a new random word every cycle, as a
+  // west neighbour with its own west could send. Its ctl_in carries random
+  // step and flag bits whenever valid is 0, step 3 and last during a reset.
+
+  localparam int SINGLE_HISTORY = 256;
+  localparam int SINGLE_WORDS = LANES * STEPS;
+  localparam int SINGLE_LATENCY_LIMIT = 16;
+  localparam int SINGLE_RESET_CYCLES = 10;
+
+  typedef struct packed {
+    logic first;
+    logic last;
+    logic [G_W-1:0] g;
+    logic [STEPS*BF16_W-1:0] h;
+  } single_token_t;
+
+  single_token_t single_tokens[$];
+  logic [FP32_W-1:0] single_words[$];
+  logic [31:0] single_random = 32'h1;
+  logic [31:0] west_random = 32'h1;
+  bit single_driving = 1'b0;
+  bit single_judged = 1'b0;
+  logic [DRAIN_W-1:0] single_drain_at[SINGLE_HISTORY];
+  logic single_reset_at[SINGLE_HISTORY];
+  logic [DRAIN_W-1:0] single_previous;
+  int single_latency = -1;
+  int single_final_edges[$];
+  int single_final_words[$];
+  int single_drain_edge = -1;
+  int single_drain_base = 0;
+  int single_changed_edge = -1;
+  int single_drains = 0;
+  int single_reset_drains = 0;
+
+  task automatic load_single_case(input string name);
+    int handle;
+    string line;
+    string path;
+    logic [1:0] flags;
+    logic [G_W-1:0] g;
+    logic [STEPS*BF16_W-1:0] h;
+    single_token_t token;
+    logic [FP32_W-1:0] word;
+    int chunks;
+
+    // read tokens
+    path = {case_directory, "/", name, ".tokens"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", path});
+      finish_bench();
+    end
+    chunks = 0;
+    while ($fgets(line, handle) != 0) begin
+      line = strip(line);
+      if (line.len() == 0 || line.getc(0) == "#")
+        continue;
+      if (line.len() != 36 || $sscanf(line, "%b %h %h", flags, g, h) != 3) begin
+        fail({"unparsed line in ", path, ": ", line});
+        continue;
+      end
+      token.g = g;
+      token.h = h;
+      token.first = flags[1];
+      token.last = flags[0];
+      single_tokens.push_back(token);
+      if (token.last)
+        chunks++;
+    end
+    $fclose(handle);
+
+    // read each chunk's own words
+    path = {case_directory, "/", name, ".words"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", path});
+      finish_bench();
+    end
+    while ($fgets(line, handle) != 0) begin
+      line = strip(line);
+      if (line.len() == 0 || line.getc(0) == "#")
+        continue;
+      if (line.len() != FP32_W / 4 || !is_hex(line)) begin
+        fail({"unparsed line in ", path, ": ", line});
+        continue;
+      end
+      void'($sscanf(line, "%h", word));
+      single_words.push_back(word);
+    end
+    $fclose(handle);
+
+    if (single_words.size() != chunks * SINGLE_WORDS)
+      fail($sformatf("%s has %0d words for %0d chunks", name, single_words.size(), chunks));
+    if (finishing || failures > 0)
+      finish_bench();
+    note($sformatf("tile case %s: %0d tokens, %0d chunks", name, single_tokens.size(), chunks));
+  endtask
+
+  // Take the inputs at each edge, and judge the outputs half a cycle later.
+  logic single_reset_taken;
+  logic [G_W-1:0] single_g_taken;
+  logic [H_W-1:0] single_h_taken;
+  logic [CTL_W-1:0] single_ctl_taken;
+  logic [DRAIN_W-1:0] single_drain_taken;
+
+  always @(posedge core_clk) begin : single_inputs
+    single_reset_taken = single_reset;
+    single_g_taken = single_g;
+    single_h_taken = single_h;
+    single_ctl_taken = single_ctl;
+    single_drain_taken = single_drain_in;
+  end
+
+  always @(negedge core_clk) begin : single_monitor
+    int n;
+    int slot;
+    bit reset_acted;
+    logic [DRAIN_W-1:0] expected;
+
+    slot = core_edge % SINGLE_HISTORY;
+    single_drain_at[slot] = single_drain_taken;
+    single_reset_at[slot] = single_reset_taken;
+    reset_acted = single_reset_at[(core_edge + SINGLE_HISTORY - 1) % SINGLE_HISTORY] === 1'b1;
+    if (reset_acted && single_driving)
+      single_judged = 1'b1;
+
+    if (single_judged && !finishing) begin
+      // registered boundary outputs
+      if (single_reset_out !== single_reset_taken || single_g_out !== single_g_taken
+          || single_ctl_out !== single_ctl_taken
+          || single_h_out !== {{BF16_W{1'b0}}, single_h_taken[H_W-1:BF16_W]})
+        fail($sformatf("tile alone: rst_out %b g_out %h h_out %h ctl_out %h for rst_in %b g_in %h h_in %h ctl_in %h",
+                       single_reset_out, single_g_out, single_h_out, single_ctl_out, single_reset_taken,
+                       single_g_taken, single_h_taken, single_ctl_taken));
+
+      if (reset_acted) begin
+        // a reset ends any drain, and the last shift may still land
+        if (single_drain_out[FP32_W] !== 1'b0)
+          fail("tile alone: drain_out valid while the reset acts");
+        if (single_drain_edge >= 0)
+          single_reset_drains++;
+        single_drain_edge = -1;
+        single_final_edges.delete();
+        single_final_words.delete();
+      end else if (single_drain_edge >= 0) begin
+        // own words, then the words from the west 16 edges earlier
+        n = core_edge - single_drain_edge;
+        if (n < SINGLE_WORDS)
+          expected = {1'b1, single_words[single_drain_base + n]};
+        else
+          expected = single_drain_at[(core_edge + SINGLE_HISTORY - SINGLE_WORDS) % SINGLE_HISTORY];
+        if (single_drain_out !== expected)
+          fail($sformatf("tile alone: drain word %0d of chunk %0d is %h, expected %h", n,
+                         single_drain_base / SINGLE_WORDS, single_drain_out, expected));
+        if (n == SLICE_WORDS - 1) begin
+          single_drain_edge = -1;
+          single_changed_edge = core_edge + 1;
+          single_drains++;
+        end
+      end else if (single_final_edges.size() > 0
+                   && (single_latency < 0 ? single_drain_out[FP32_W] === 1'b1
+                       : core_edge == single_final_edges[0] + single_latency)) begin
+        // first word of a slice
+        if (single_latency < 0) begin
+          single_latency = core_edge - single_final_edges[0];
+          note($sformatf("tile alone: first word %0d edges after the final token's step 3", single_latency));
+        end
+        single_drain_base = single_final_words.pop_front();
+        void'(single_final_edges.pop_front());
+        single_drain_edge = core_edge;
+        if (single_drain_out !== {1'b1, single_words[single_drain_base]})
+          fail($sformatf("tile alone: drain word 0 of chunk %0d is %h, expected %h", single_drain_base / SINGLE_WORDS,
+                         single_drain_out, {1'b1, single_words[single_drain_base]}));
+      end else if (core_edge != single_changed_edge && single_drain_out !== single_previous) begin
+        // Between slices drain_out holds, but the data may show the next
+        // slice's first word once that word is stored, ahead of its swap.
+        if (!(single_final_edges.size() > 0 && single_drain_out[FP32_W] === single_previous[FP32_W]
+              && single_drain_out[FP32_W-1:0] === single_words[single_final_words[0]]))
+          fail($sformatf("tile alone: drain_out changed from %h to %h between slices", single_previous,
+                         single_drain_out));
+      end
+      if (single_latency < 0 && single_final_edges.size() > 0
+          && core_edge - single_final_edges[0] > SINGLE_LATENCY_LIMIT) begin
+        fail("tile alone: no drain after a final token");
+        finish_bench();
+      end
+    end
+    single_previous = single_drain_out;
+  end
+
+  // Drive a new west word every cycle.
+  task automatic drive_west();
+    while (single_driving) begin
+      west_random = advance(west_random);
+      single_drain_in[FP32_W-1:0] <= west_random;
+      west_random = advance(west_random);
+      single_drain_in[FP32_W] <= west_random[7];
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Drive one cycle with no token: random step, flags and data.
+  task automatic single_idle(input bit reset);
+    logic [CTL_W-1:0] control;
+    single_random = advance(single_random);
+    control = single_random[CTL_W-1:0];
+    control[CTL_VALID] = 1'b0;
+    if (reset) begin
+      control[CTL_STEP_HI:CTL_STEP_LO] = 2'd3;
+      control[CTL_LAST] = 1'b1;
+    end
+    single_reset <= reset;
+    single_ctl <= control;
+    single_random = advance(single_random);
+    single_g <= {2{single_random}};
+    single_random = advance(single_random);
+    single_h <= {single_random, ~single_random};
+    @(negedge core_clk);
+  endtask
+
+  task automatic single_reset_now(input int cycles);
+    repeat (cycles)
+      single_idle(1'b1);
+  endtask
+
+  // Issue one token in four steps, and give the edge that takes step 3.
+  task automatic single_token(input single_token_t token, output int final_edge);
+    for (int step = 0; step < STEPS; step++) begin
+      single_random = advance(single_random);
+      single_reset <= 1'b0;
+      single_ctl <= {token.last, token.first, 2'(step), 1'b1};
+      single_g <= token.g;
+      single_h <= {single_random, single_random[15:0], token.h[BF16_W*step +: BF16_W]};
+      final_edge = core_edge + 1;
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Play the tile case with random gaps, final tokens at least 68 edges
+  // apart. Chunk 5 meets a reset in its drain, and chunk 7 one after its
+  // fourth token once chunk 6 has drained, so chunk 7 is never drained.
+  task automatic test_single_tile();
+    int chunk;
+    int index;
+    int final_edge;
+    int previous_final;
+    int gap;
+    int position;
+    int tight;
+    single_token_t token;
+
+    load_single_case("tile_alone");
+    single_random = 32'h3C6E_F372 ^ (seed * 17);
+    west_random = 32'hA54F_F53A ^ (seed * 19);
+    @(negedge core_clk);
+    single_driving = 1'b1;
+    fork
+      drive_west();
+    join_none
+    single_reset_now(SINGLE_RESET_CYCLES);
+
+    chunk = 0;
+    index = 0;
+    position = 0;
+    tight = 0;
+    previous_final = -DRAIN_GAP;
+    while (index < single_tokens.size()) begin
+      token = single_tokens[index];
+
+      // random gap, then hold the final token to the drain gap
+      single_random = advance(single_random);
+      gap = single_random % 8 < 5 ? 0 : draw_between(single_random >> 3, 1, 6);
+      repeat (gap)
+        single_idle(1'b0);
+      if (token.last)
+        while (core_edge + STEPS - previous_final < DRAIN_GAP)
+          single_idle(1'b0);
+
+      // reset in mid-chunk: skip the rest of the chunk
+      position = token.first ? 0 : position + 1;
+      if (chunk == 7 && position == 4) begin
+        while (single_final_edges.size() > 0 || single_drain_edge >= 0)
+          single_idle(1'b0);
+        note("tile alone: reset in the middle of a chunk");
+        single_reset_now(SINGLE_RESET_CYCLES);
+        previous_final = -DRAIN_GAP;
+        while (!single_tokens[index].last)
+          index++;
+        index++;
+        chunk++;
+        continue;
+      end
+
+      single_token(token, final_edge);
+      index++;
+      if (token.last) begin
+        if (final_edge - previous_final == DRAIN_GAP)
+          tight++;
+        single_final_edges.push_back(final_edge);
+        single_final_words.push_back(chunk * SINGLE_WORDS);
+        previous_final = final_edge;
+        if (chunk == 5) begin
+          note("tile alone: reset in a drain");
+          repeat (SINGLE_LATENCY_LIMIT + 30)
+            single_idle(1'b0);
+          single_reset_now(SINGLE_RESET_CYCLES);
+          previous_final = -DRAIN_GAP;
+        end
+        chunk++;
+      end
+    end
+
+    // wait for the drains, then watch the held output
+    while (single_final_edges.size() > 0 || single_drain_edge >= 0)
+      single_idle(1'b0);
+    repeat (QUIET_CYCLES)
+      single_idle(1'b0);
+    single_driving = 1'b0;
+    @(negedge core_clk);
+    if (single_drains != 7 || single_reset_drains != 1)
+      fail($sformatf("tile alone: %0d whole drains and %0d cut by a reset, expected 7 and 1", single_drains,
+                     single_reset_drains));
+    if (tight == 0)
+      fail("tile alone: no final token came exactly 68 edges after the previous one");
+    note($sformatf("tile alone: %0d drains checked, %0d of them %0d edges after the previous", single_drains, tight,
+                   DRAIN_GAP));
+  endtask
+
+  // sequencer alone
+
+  localparam int COUNT_SETTLE = 16;
+
+  // One record of four cycles, a final one when last is set.
+  task automatic counter_record(input bit last);
+    counter_start <= 1'b1;
+    counter_last <= last;
+    @(negedge core_clk);
+    counter_start <= 1'b0;
+    repeat (2) @(negedge core_clk);
+    counter_complete <= 1'b1;
+    @(negedge core_clk);
+    counter_complete <= 1'b0;
+  endtask
+
+  task automatic counter_expect(input logic [31:0] records, input logic [31:0] chunks);
+    repeat (COUNT_SETTLE) @(negedge core_clk);
+    if (counter_records !== records || counter_chunks !== chunks)
+      fail($sformatf("sequencer alone: RECORDS %h and CHUNKS %h, expected %h and %h", counter_records,
+                     counter_chunks, records, chunks));
+  endtask
+
+  // Load both counts through the bench's copy, the only way to reach
+  // their upper halves in a short run.
+  logic [31:0] counter_load_records;
+  logic [31:0] counter_load_chunks;
+
+  task automatic counter_preload(input logic [31:0] records, input logic [31:0] chunks);
+    counter_load_records = records;
+    counter_load_chunks = chunks;
+    force u_counter_sequencer.records = counter_load_records;
+    force u_counter_sequencer.chunks = counter_load_chunks;
+    @(negedge core_clk);
+    release u_counter_sequencer.records;
+    release u_counter_sequencer.chunks;
+    @(negedge core_clk);
+    counter_expect(records, chunks);
+  endtask
+
+  // Carry into each upper half from 0, 0x5555, 0xAAAA, 0x7FFF, 0xFFFE and
+  // 0xFFFF, and none while a lower half is short of full.
+  task automatic test_counter_carries();
+    @(negedge core_clk);
+    counter_reset <= 1'b1;
+    repeat (4) @(negedge core_clk);
+    counter_reset <= 1'b0;
+    counter_expect(32'd0, 32'd0);
+    counter_record(1'b1);
+    counter_expect(32'd1, 32'd1);
+    counter_record(1'b0);
+    counter_expect(32'd2, 32'd1);
+
+    counter_preload(32'h0000_FFFE, 32'h1234_FFFF);
+    counter_record(1'b0);
+    counter_expect(32'h0000_FFFF, 32'h1234_FFFF);
+    counter_record(1'b1);
+    counter_expect(32'h0001_0000, 32'h1235_0000);
+    counter_record(1'b1);
+    counter_expect(32'h0001_0001, 32'h1235_0001);
+
+    counter_preload(32'h5555_FFFF, 32'hAAAA_FFFF);
+    counter_record(1'b1);
+    counter_expect(32'h5556_0000, 32'hAAAB_0000);
+    counter_preload(32'hAAAA_FFFF, 32'h5555_FFFF);
+    counter_record(1'b1);
+    counter_expect(32'hAAAB_0000, 32'h5556_0000);
+    counter_preload(32'h7FFF_FFFF, 32'h007F_FFFF);
+    counter_record(1'b1);
+    counter_expect(32'h8000_0000, 32'h0080_0000);
+    counter_preload(32'h0080_FFFF, 32'hFFFE_FFFF);
+    counter_record(1'b1);
+    counter_expect(32'h0081_0000, 32'hFFFF_0000);
+    counter_preload(32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    counter_record(1'b1);
+    counter_expect(32'h0000_0000, 32'h0000_0000);
+    counter_preload(32'hFFFF_FFFE, 32'h0000_FFFF);
+    counter_record(1'b0);
+    counter_expect(32'hFFFF_FFFF, 32'h0000_FFFF);
+    counter_record(1'b1);
+    counter_expect(32'h0000_0000, 32'h0001_0000);
+
+    // reset clears both halves
+    counter_preload(32'h1234_5678, 32'h9ABC_DEF0);
+    counter_reset <= 1'b1;
+    @(negedge core_clk);
+    counter_reset <= 1'b0;
+    counter_expect(32'd0, 32'd0);
+    note("sequencer alone: count carries checked");
+  endtask
+
+  // the tile and the sequencer's counts alone, beside an idle top
+  task automatic test_blocks();
+    power_up(16, 6, 1'b0);
+    fork
+      test_single_tile();
+      test_counter_carries();
+    join
+    case_name = "idle top";
+    check_counts();
+  endtask
+
   // figures
 
   task automatic report_figures();
@@ -1681,6 +2187,15 @@ module wga_tb;
     register_random = 32'h9E37_79B9 ^ (seed * 7);
     plan_random = 32'h6A09_E667 ^ (seed * 13);
     note($sformatf("test %s seed %0d", test_name, seed));
+
+    // hold the lone tile idle in the other runs
+    if (test_name != "blocks")
+      fork
+        begin
+          repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+          single_reset <= 1'b0;
+        end
+      join_none
 
     case (test_name)
       "workload": test_workload();
@@ -1708,6 +2223,7 @@ module wga_tb;
       "resets": test_resets();
       "reset_transfer": test_reset_transfer();
       "reset_beats": test_reset_beats();
+      "blocks": test_blocks();
       default: fail({"unknown test ", test_name});
     endcase
     finish_bench();
