@@ -157,6 +157,16 @@ In each row the top drives tile column 0 and chains the tiles west to east.
 drain_in of column 0 is tied to 0. The g, h, ctl and rst outputs of column 3
 are left unconnected, and its drain_out feeds the drain aligner.
 
+After its swap a tile drives its 16 shadow words on drain_out, one a cycle,
+and then passes on the next 48 words that reach drain_in, 64 words in all.
+Between drains, drain_out holds the 49th word that reached drain_in, with
+its valid bit. Its data bits change to the next slice's word 0 three edges
+before the next swap, while the valid bit keeps its old value. In a row that
+word is always invalid, because column 0 receives only invalid words and
+each column passes on 48 words. A receiver of a tile driven alone must count
+the 64 words of a drain from its first and must ignore drain_out between
+drains.
+
 Stream records
 --------------
 
