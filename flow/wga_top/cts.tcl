@@ -46,11 +46,12 @@ report_tile_clocks 4_cts_tree
 
 # Repair setup with a margin of 75 ps, as in the tile, to keep the
 # regeneration stages within the stage balance once routed, then hold with a
-# margin of 12 ps. The hold cells are freed for the hold repair alone.
+# margin of 16 ps, since sign-off reads the stream inputs 2 ps worse than the
+# flow. The hold cells are freed for the hold repair alone.
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -setup -setup_margin 75
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 16
 set_dont_use $hold_cells
 
 # Legalize, and connect the supplies of the new cells

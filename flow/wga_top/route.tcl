@@ -30,7 +30,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 70
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 16
 set_dont_use $hold_cells
 join_fences route
 detailed_placement
