@@ -136,7 +136,7 @@ equiv-top: $(TOP)/6_final.v $(TOP)/1_synth.v
 	  $(call equivalence,wga_top,$(TOP_RTL),$(TOP)/6_final.v,$(TOP)/stages,$(TOP)/equiv))
 
 # Sign off the routed tile, one whole run at a time. SIGNOFF_FLAGS takes
-# --record or --release.
+# --record.
 signoff-tile: $(TILE)/1_synth.v $(TILE)/6_final.def $(TILE)/6_final.gds
 	@$(call run,signoff-tile,$(BUILD)/signoff/wga_tile.log,\
 	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/wga_tile.toml)
@@ -190,6 +190,16 @@ bench-rtl:
 # every level from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks, the IR drop fed at bumps and the hand-off views
 signoff: signoff-tile signoff-top checks ir-bumps handoff
+
+# Judge both signed-off levels against the release bars. A release run
+# compares its figures with runs/signoff.csv, so record them first with
+# make signoff SIGNOFF_FLAGS=--record.
+.PHONY: release
+release:
+	@$(call run,release-tile,$(BUILD)/signoff/release/wga_tile.log,\
+	  signoff run -j $(SIGNOFF_JOBS) --release signoff/wga_tile.toml --out $(BUILD)/signoff/release/wga_tile)
+	@$(call run,release-top,$(BUILD)/signoff/release/wga_top.log,\
+	  signoff run -j $(SIGNOFF_JOBS) --release signoff/wga_top.toml --out $(BUILD)/signoff/release/wga_top)
 
 # the README's test command
 ci:
