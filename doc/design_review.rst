@@ -9,7 +9,8 @@ mode changes, and B1 to B6 budgets. R1 to R3 come from a second reading of
 the plan.
 
 A row stays open until the test or run named in it passes. The status
-column names the run record (in ``runs/``) that closed it.
+column names the run record (in ``runs/``) that closed it on the frozen
+design.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ column names the run record (in ``runs/``) that closed it.
        (labels through all 12 rows back to back, the final label on each
        lane), workload run (back-to-back chunks of different SLICE_BASE),
        all bit-exact against the model
-     - passed: bubbles, labels and workload runs (run 04)
+     - passed on the frozen design: bubbles, labels and workload runs (run 12)
    * - O2
      - With one boundary register more on g, h and control than on the
        drain, the drain and the token were a cycle out of step at each tile,
@@ -45,7 +46,7 @@ column names the run record (in ``runs/``) that closed it.
      - Exactly one drain_in register stands ahead of the shadow chain, and
        the drain path has as many registers per tile as the token control.
      - workload run, all 64 words of each row checked by position
-     - passed: every bench run checks all 64 words by position (run 04)
+     - passed: every bench run checks all 64 words by position (run 12)
    * - L1
      - A read was performed, then a three-cycle core reset cleared the
        acknowledge, and the core performed the read again and changed
@@ -58,7 +59,7 @@ column names the run record (in ``runs/``) that closed it.
        rising to reg_ack falling, random hold times, the bus changed right
        after reg_ack), regport run (each access performed once, reg_rdata
        stable while reg_ack is high)
-     - passed: resets, reset_transfer and regport runs (run 04)
+     - passed: resets, reset_transfer and regport runs (run 12)
    * - L2
      - stream_ready was still 1 in the cycle the logic entered reset, so a
        beat was taken and lost. The next beat 3 was then taken as beat 0,
@@ -70,7 +71,7 @@ column names the run record (in ``runs/``) that closed it.
      - resets run (a minimum core reset with stream_valid high at each beat
        position, no transfer accepted in reset, later slices match the
        model), framing run
-     - passed: resets and reset_beats runs, also from random start states (runs 08, 09)
+     - passed: resets and reset_beats runs, also from random start states, and the four-state reset check of the synthesized and routed netlists (run 12)
    * - L3
      - After a reset a chunk with first = 0 added into unreset
        accumulators, and a record without first after a last added into the
@@ -81,7 +82,7 @@ column names the run record (in ``runs/``) that closed it.
      - flags run in four states (first = 0 after a reset, first = 0 after a
        last, first without a previous last), no X on drain_data, slices,
        STATUS and CHUNKS against the model
-     - passed: flags run (run 04)
+     - passed: flags run (run 12)
    * - L4
      - A registered scan_en shifted the tiles one edge after the top and
        kept their clock gates shut on the first shift edge. A lockup latch
@@ -92,7 +93,7 @@ column names the run record (in ``runs/``) that closed it.
        edge.
      - scan shift simulation through all 16 chains (lengths, first bit
        moves on the first shift edge), sign-off timing in ``shift``
-     - passed: scan shift simulation of all 4 tile and 16 top chains, sign-off in shift at both levels (runs 03, 04, 09)
+     - passed: scan shift simulation of all 4 tile and 16 top chains, with lengths from the synthesized flop counts, and sign-off in shift at both levels (run 12)
    * - L5
      - One reset synchronizer fed about 100 flops at the top, and one tile
        register fed 28 valid bits, against the limit of 24 loads.
@@ -102,7 +103,7 @@ column names the run record (in ``runs/``) that closed it.
        minimum reset lengths that cover it.
      - fan-out report after routing, resets run (minimum lengths from a
        random start state, alone and together)
-     - passed: largest fan-out 24 at both levels after routing (run 09)
+     - passed: largest fan-out 24 at both levels after routing (run 12, fan-out report)
    * - L6
      - SLICE_BASE changed under records still in regeneration. This is
        O1's chunk-boundary case.
@@ -118,7 +119,7 @@ column names the run record (in ``runs/``) that closed it.
      - The flow's constraints leave scan_en free, and the sign-off modes
        set it by case analysis.
      - sign-off hold in ``shift`` at FF
-     - passed: sign-off hold in shift at FF, tile +5.8 ps, top +7.4 ps (runs 03, 04, 09)
+     - passed: sign-off hold in shift at FF, tile +10.8 ps, top +10.6 ps (run 12)
    * - B1
      - The plan gave 575 ps of logic a stage. LVT scan flops at SS with
        25 ps uncertainty and 5% OCV leave 546 ps, 520 ps behind a clock gate
@@ -128,7 +129,7 @@ column names the run record (in ``runs/``) that closed it.
      - stage-delay table and sign-off timing at SS with scan flops and clock
        gates in (no stage over 500 ps, setup slack not negative), SLVT
        share at most 25%
-     - passed: tile placed at +40 ps, SLVT 3.3% (run 02)
+     - passed: sign-off setup at SS, tile +58.0 ps, top +88.6 ps, SLVT tile 11.8%, top 6.8%, no routed stage above 613 ps, the 500 ps budget with clock-to-output and derate (run 12)
    * - B2
      - Cutting the adder one stage per function gave about 555 ps for
        alignment and 265 ps for the add, 290 ps apart against 143 ps
@@ -140,7 +141,7 @@ column names the run record (in ``runs/``) that closed it.
      - stage-delay table at the first synthesis and after routing (spread
        at most 143 ps), workload run (each accumulator updated every fourth
        cycle)
-     - passed: spread 140.1 ps (run 05)
+     - passed: routed stage spread 123.2 ps at SS (runs 11, 12, stage-delay table)
    * - B3
      - scan_en timed at 714 ps reached the farthest tile's clock gates at
        about 700 ps against 689 ps available, and scan_out failed as in L4.
@@ -149,7 +150,7 @@ column names the run record (in ``runs/``) that closed it.
        there with that reason, and the scan budgets bind in ``shift``.
      - sign-off timing in both modes at SS and FF (no scan endpoint timed in
        ``func``, setup and hold met in ``shift``)
-     - passed: sign-off timing in both modes at SS and FF (runs 03, 04)
+     - passed: sign-off timing in both modes at SS and FF (run 12)
    * - B4
      - At FF a boundary path had about 20 ps of hold slack before skew. The
        120 ps target across the hierarchy allowed 60 ps between adjacent
@@ -162,7 +163,7 @@ column names the run record (in ``runs/``) that closed it.
        session without a clock driving cell.
      - flat timing script at SS and FF (hold on the 9 tile-to-tile and 6
        strip-to-tile boundaries, adjacent-tile skew)
-     - passed: flat timing check, hold met on all fifteen boundaries, adjacent tiles within 2.4 ps (run 07)
+     - passed: flat timing check, hold met on all fifteen boundaries, adjacent tiles within 0.9 ps (run 12)
    * - B5
      - A 19 um control strip held 3,200 um\ :sup:`2` of cells at 72%, and
        the two strips measured together read 56%.
@@ -170,7 +171,7 @@ column names the run record (in ``runs/``) that closed it.
      - The control strip is about 21 um wide, the drain strip about 3 um,
        and top utilization is measured over the control strip.
      - floorplan check script (utilization of each strip, placed)
-     - passed: control strip 64.3%, drain strip reported (runs 04, 05)
+     - passed: control strip 67.1%, drain strip reported, on the routed layout (run 12)
    * - B6
      - M7 is vertical in the kit, so the top's west-to-east nets could not
        run on it.
@@ -179,7 +180,7 @@ column names the run record (in ``runs/``) that closed it.
        north-south spines.
      - global route of the top with the tiles blocking M1 to M6 (no
        overflow), floorplan check script (layers)
-     - passed: global route of the top with no overflow (run 04)
+     - passed: global route of the top with no overflow (run 12)
    * - R1
      - The effect of a core reset on SLICE_BASE was undefined. Reset to 0,
        it made a slice's labels match no row, so 1.0 was never subtracted
@@ -190,7 +191,7 @@ column names the run record (in ``runs/``) that closed it.
        must be written before the first chunk after power-up.
      - resets run (SLICE_BASE kept across a core reset and a cfg reset,
        slices after the reset match the model)
-     - passed: resets run (run 04)
+     - passed: resets run (run 12)
    * - R2
      - A record cut by a framing error left the chunk boundary undefined
        between unpacker and sequencer, so one slice could mix two chunks.
@@ -200,7 +201,7 @@ column names the run record (in ``runs/``) that closed it.
        unpacker decides this once and sends it with the record and its
        SLICE_BASE.
      - framing run
-     - passed: framing run (run 04)
+     - passed: framing run (run 12)
    * - R3
      - A STATUS write-1-to-clear repeated after a cfg reset could erase an
        error that had arisen in between.
@@ -208,4 +209,4 @@ column names the run record (in ``runs/``) that closed it.
      - STATUS holds read-only wrapping error counts. No register has a side
        effect, so a repeated access changes nothing.
      - regport run, resets run
-     - passed: regport and resets runs (run 04)
+     - passed: regport and resets runs (run 12)

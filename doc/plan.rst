@@ -7,7 +7,7 @@ columns. The softmax gradient g = exp(z - lse) - onehot(label) is regenerated
 from the forward logits as each token record streams in, so probabilities are
 never stored. The block runs on ASAP7 at 1.4 GHz in two levels: one
 logic-only tile, hardened once and placed twelve times, under a top that
-holds the control and regeneration logic. It places about 160,500 cells.
+holds the control and regeneration logic. It places about 162,000 cells.
 
 The ports, registers, record format and arithmetic are specified in
 *Catamarca-WGA ports and registers*.
@@ -28,18 +28,18 @@ Levels
      - ``wga_tile``
      - 12, as ``u_tile_r{0..2}_c{0..3}`` (row r, column c)
      - 9,404
-     - 11,137
+     - 11,189
    * - Top
      - ``wga_top``
      - 1
      - 20,519 of its own
-     - 26,835 of its own
+     - 27,436 of its own
 
 The lane count is the package parameter ``LANES``. It is 4, and 2 to 4 are
 accepted. Every figure in this document is for 4 lanes.
 
 The specification estimates about 320,000 placed cells. The design places
-12 x 11,137 + 26,835 = 160,479 (run 10), half of that, with ``LANES`` at the
+12 x 11,189 + 27,436 = 161,704 (run 12), half of that, with ``LANES`` at the
 top of its accepted range. The first plan gave the tile 24,000 cells and the
 top 32,000; the first synthesis replaced those estimates. The function at its
 full size maps to about 2,350 synthesized cells a lane, the tile's boundary
@@ -216,7 +216,7 @@ form three core_clk chains and one cfg_clk chain, whose ports are on the west
 edge. That makes 16 chains. scan_en is buffered from its port to every
 scan-enable and clock-gate test-enable pin and is never registered.
 
-.. list-table:: Scan chains (run 10)
+.. list-table:: Scan chains (run 12)
    :header-rows: 1
    :widths: 26 14 20 30
 
@@ -294,8 +294,8 @@ growth that routing measured on it. The first plan sized both levels from
 estimates of 24,000 tile cells and 32,000 top cells at about 0.10
 um\ :sup:`2` a cell (a 48.6 x 72.9 um tile, a 21.22 um control strip and a
 247.6 x 232.7 um die); the first synthesis replaced those estimates. The
-placement grid is a site of 0.054 um by a row of 0.270 um. Figures are from
-run 10 unless another run is named.
+placement grid is a site of 0.054 um by a row of 0.270 um. Routed figures
+are from run 12, the release.
 
 Tile outline:
 
@@ -308,9 +308,10 @@ Tile outline:
 - At 1.5:1 that is 751 sites (40.554 um) by 228 rows (61.56 um). Two rows
   of margin on every side for the edge pins make the outline 41.634 x 62.640
   um, 2,607.9 um\ :sup:`2`, against the goal of 2,620 um\ :sup:`2`.
-- The routed tile holds 11,137 cells of 1,757.1 um\ :sup:`2` with taps,
-  70.4% of the core. Hold repair at a margin of 12 ps took the growth to
-  10.1%. A larger allowance would put the outline over its goal.
+- The routed tile holds 11,189 cells of 1,771.8 um\ :sup:`2` with taps,
+  71.0% of the core. Hold repair at a margin of 12 ps and setup repair at
+  75 ps, which keeps the routed stages balanced, took the growth to 11.0%.
+  A larger allowance would put the outline over its goal.
 - Each side edge carries about 173 pins (core_clk, rst, g 64, h 64, ctl 5,
   drain 33, scan_en and scan 4). The 62.64 um edge has 1,305 M4 tracks and
   979 M6 tracks, so a pin on every fourth track of either layer leaves room
@@ -326,8 +327,9 @@ Control strip:
   3,141.8 x 1.16 / 0.66 = 5,522 um\ :sup:`2`.
 - The strip spans the core height of 199.53 um, so it is 27.675 um wide,
   rounded to 513 sites (27.702 um).
-- The routed strip holds 3,667.9 um\ :sup:`2` of cells with taps, 66.4% of
-  its 5,527.4 um\ :sup:`2`.
+- The routed strip holds 3,711.2 um\ :sup:`2` of cells with taps, 67.1% of
+  its 5,527.4 um\ :sup:`2`. Hold repair at a margin of 16 ps took the
+  growth to 18%.
 
 Drain strip:
 
@@ -373,14 +375,14 @@ Channels:
      - 1,596.5 um\ :sup:`2`
      - 10
    * - Tile cells routed, with taps
-     - 1,757.1 um\ :sup:`2`
-     - 10
+     - 1,771.8 um\ :sup:`2`
+     - 12
    * - Tile outline (W x H)
      - 41.634 x 62.640 um
      - 10
    * - Tile utilization
-     - 70.4%
-     - 10
+     - 71.0%
+     - 12
    * - Control strip cells before layout
      - 3,141.8 um\ :sup:`2`
      - 10
@@ -388,8 +390,8 @@ Channels:
      - 27.702 um
      - 10
    * - Control strip utilization
-     - 66.4%
-     - 10
+     - 67.1%
+     - 12
    * - Drain strip width
      - 3.024 um
      - 10

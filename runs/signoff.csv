@@ -1,31 +1,31 @@
 name,figure,value
 wga_tile,bench_chunk_latency_cycles,22
 wga_tile,bench_record_cycles,4
-wga_tile,cell_area_um2,1718.76
-wga_tile,core_area_um2,2541.88
-wga_tile,die_area_um2,2654.32
+wga_tile,cell_area_um2,1755.18
+wga_tile,core_area_um2,2496.5
+wga_tile,die_area_um2,2607.95
 wga_tile,excepted_endpoints,2387
 wga_tile,exceptions,3
-wga_tile,hold_slack_ns,0.005758
+wga_tile,hold_slack_ns,0.010766
 wga_tile,period_ns,0.714
-wga_tile,power_mw,6.20043
-wga_tile,setup_slack_ns,0.020615
+wga_tile,power_mw,6.44424
+wga_tile,setup_slack_ns,0.058
 wga_tile,synth_cells,9404
 wga_tile,timed_endpoints,9942
-wga_tile,wire_length_um,44618.4
+wga_tile,wire_length_um,44653.4
 wga_top,bench_chunk_latency_cycles,22
 wga_top,bench_record_cycles,4
-wga_top,cell_area_um2,3736.55
+wga_top,cell_area_um2,3792.51
 wga_top,chunk_latency_spread_cycles,0
-wga_top,core_area_um2,45175.5
-wga_top,die_area_um2,46099.7
+wga_top,core_area_um2,44369.9
+wga_top,die_area_um2,45285.9
 wga_top,excepted_endpoints,4349
 wga_top,exceptions,11
-wga_top,hold_slack_ns,0.007366
+wga_top,hold_slack_ns,0.010638
 wga_top,max_delays_ns,10.714
 wga_top,period_ns,0.714
-wga_top,power_mw,91.547
-wga_top,setup_slack_ns,0.031031
+wga_top,power_mw,94.6817
+wga_top,setup_slack_ns,0.08864
 wga_top,synth_cells,20519
 wga_top,timed_endpoints,18714
-wga_top,wire_length_um,151100
+wga_top,wire_length_um,156934
