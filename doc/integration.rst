@@ -11,30 +11,33 @@ the east edge. You place 32 copies of the block on the training die.
 What the ports and registers do is specified in *Catamarca-WGA ports and
 registers*, and the block's own plan is in *Catamarca-WGA plan*.
 
-Every figure below names the run that it comes from. Run 09 is the latest
-signed-off layout. The release layout is being made at a smaller outline, so
-its outline, pin positions and several timing figures will change. Figures
-and files that the release run will give are marked "from the release run".
+Every figure below names the run that it comes from. Run 12 is the release
+layout, built and signed off from a clean checkout of commit c922c35, and its
+views are the ones that you receive. Run 09 was the previous layout, at a
+larger outline (226.746 x 203.310 um). A few figures that the release run
+does not give are kept from run 09 and are marked as such. In run 12 sign-off
+passed at both levels, and so did every project check, the IR check fed at
+bumps and the read-back of the hand-off views.
 
 Outline and placement
 ---------------------
 
-.. list-table:: Outline (run 09)
+.. list-table:: Outline (run 12)
    :header-rows: 1
    :widths: 40 30
 
    * - Figure
      - Value
    * - Outline (W x H)
-     - 226.746 x 203.310 um (release: figure from the release run)
+     - 224.532 x 201.690 um
    * - Area
-     - 46,100 um\ :sup:`2`
+     - 45,290 um\ :sup:`2`
    * - Core margin on every side
      - 1.08 um
    * - Tiles
-     - 12, each 42.012 x 63.180 um, all R0
+     - 12, each 41.634 x 62.640 um, all R0
    * - Standard cells of the top's own
-     - 26,586 placed
+     - 27,436 placed
    * - Signal pins
      - 302 on the west edge, 109 on the east edge, none north or south
 
@@ -43,23 +46,22 @@ it. The block's M9 supply straps then stay vertical, as the kit's M9 runs,
 and its M4 and M6 edge pins stay on horizontal tracks. MY and R180 swap the
 west and east edges. A copy turned by 90 degrees would put straps and pins
 against the kit's preferred directions. Only R0 was laid out and analysed.
-Put each
-copy's origin on the site grid (0.054 um) in x and on a multiple of 0.192 um
-in y, where the M4 and M6 tracks coincide, as the tiles are placed inside the
-block. Its edge pins then stay on your tracks.
+Put each copy's origin on the site grid (0.054 um) in x and on a multiple of
+0.192 um in y, where the M4 and M6 tracks coincide, as the tiles are placed
+inside the block. Its edge pins then stay on your tracks.
 
 Pins
 ----
 
 Every signal pin sits on the west or east edge. Pins alternate between M4
-and M6 from one track to the next, 0.192 um apart along the edge (0.188 or
-0.196 um where they snap to tracks), so each layer carries a pin every
-0.384 um. An M4 pin is 0.084 um long into the block and 0.024 um wide, and
-an M6 pin 0.070 um by 0.032 um. Each tile row's data enters and leaves at
-that row's height, so the stream pins of row r face the drain pins of the
-same row across the block.
+and M6, and each layer carries a pin every 0.384 um on its own tracks.
+Neighbouring pins are 0.192 um apart on average, and 0.156 to 0.228 um apart
+where they snap to the two layers' tracks. An M4 pin is 0.084 um long into
+the block and 0.024 um wide, and an M6 pin 0.070 um by 0.032 um. Each tile
+row's data enters and leaves at that row's height, so the stream pins of
+row r face the drain pins of the same row across the block.
 
-.. list-table:: Pin groups (run 09, y from the outline's lower edge)
+.. list-table:: Pin groups (run 12, y from the outline's lower edge)
    :header-rows: 1
    :widths: 36 10 14 22
 
@@ -70,80 +72,80 @@ same row across the block.
    * - ``stream_data[31:0]`` (row 0)
      - west
      - M4, M6
-     - 29.964 to 35.920
+     - 29.676 to 35.664
    * - ``scan_in[3:0]``
      - west
      - M4, M6
-     - 36.108 to 36.688
+     - 35.820 to 36.432
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
        ``reg_ack``, ``reg_rdata``, ``cfg_clk``, ``cfg_rst_n``
      - west
      - M4, M6
-     - 76.620 to 92.748
+     - 75.804 to 91.932
    * - ``scan_in[7:4]``
      - west
      - M4, M6
-     - 93.904 to 94.524
+     - 93.136 to 93.708
    * - ``stream_data[63:32]`` (row 1)
      - west
      - M4, M6
-     - 94.672 to 100.668
+     - 93.904 to 99.852
    * - ``core_clk``
      - west
      - M4
-     - 101.676
+     - 100.860
    * - ``core_rst_n``, ``scan_en``, ``stream_valid``, ``stream_ready``
      - west
      - M4, M6
-     - 102.636 to 103.248
+     - 101.868 to 102.416
    * - ``stream_data[191:96]`` (shared fields)
      - west
      - M4, M6
-     - 103.404 to 121.680
+     - 102.636 to 120.848
    * - ``scan_in[15:12]``, ``scan_out[15:12]``
      - west
      - M4, M6
-     - 121.836 to 123.216
+     - 121.068 to 122.384
    * - ``stream_data[95:64]`` (row 2)
      - west
      - M4, M6
-     - 166.668 to 172.624
+     - 165.228 to 171.216
    * - ``scan_in[11:8]``
      - west
      - M4, M6
-     - 172.812 to 173.392
+     - 171.372 to 171.984
    * - ``drain_data[31:0]`` (row 0)
      - east
      - M4, M6
-     - 29.964 to 35.920
+     - 29.676 to 35.664
    * - ``scan_out[3:0]``
      - east
      - M4, M6
-     - 36.108 to 36.688
+     - 35.820 to 36.432
    * - ``drain_data[63:32]`` (row 1)
      - east
      - M4, M6
-     - 98.316 to 104.272
+     - 97.452 to 103.440
    * - ``scan_out[7:4]``
      - east
      - M4, M6
-     - 104.460 to 105.040
+     - 103.596 to 104.208
    * - ``drain_valid``
      - east
      - M4
-     - 106.236
+     - 105.372
    * - ``drain_data[95:64]`` (row 2)
      - east
      - M4, M6
-     - 166.668 to 172.624
+     - 165.228 to 171.216
    * - ``scan_out[11:8]``
      - east
      - M4, M6
-     - 172.812 to 173.392
+     - 171.372 to 171.984
    * - ``VDD``, ``VSS``
      - over the block
      - M9
-     - 1.071 to 202.239 (21 straps each)
+     - 1.071 to 200.619 (20 VDD and 21 VSS straps)
 
 The exact pin of each bit is in the hand-off LEF abstract (see Hand-off views
 and corners).
@@ -151,14 +153,21 @@ and corners).
 Routing over the block
 ----------------------
 
-No routing layer is left free above the block. The block routes its signals
-on M2 to M7 (M7 carries the north-south spines over the tiles), and its
-supply grid covers the whole outline on M7, M8 and M9. The specification
-bounds the block to M7 for signals and M9 for supplies. Route your signals
+The block routes its signals on M2 to M7 (M7 carries the north-south spines
+over the tiles), and its supply grid covers the whole outline on M7, M8 and
+M9. The specification bounds the block to M7 for signals and M9 for
+supplies.
+
+The hand-off LEF abstract obstructs M1 to M7 over the whole outline. It
+leaves M8, M9 and the Pad layer unobstructed, and its only shapes there are
+the block's own M8 and M9 straps, which are its VDD and VSS pins. A router
+that reads the abstract therefore sees free tracks on M8 and M9 in the
+3.8 um gaps between the straps. Signal routing there was not planned or
+checked. No wire of yours between the straps was checked for spacing,
+coupling to the grid or its effect on the grid's drop. Route your signals
 around each copy, or above M9 on the Pad layer where your bump and
-redistribution plan leaves room. The 3.8 um gaps between the block's M9
-straps were not planned as routing channels, and no wire of yours in them
-was checked.
+redistribution plan leaves room, and keep your router's signals off M8 and
+M9 over the block unless you check that routing yourself.
 
 Power
 -----
@@ -168,10 +177,11 @@ Supply pins and grid
 
 The block has one supply, VDD at 0.7 V nominal, and one ground, VSS. Its
 pins are its M9 straps. They run vertically over the full height of the core
-(y = 1.071 to 202.239 um), 1.6 um wide, 21 for each net. The same-net pitch
-is 10.8 um, and VDD and VSS alternate 5.4 um apart.
+(y = 1.071 to 200.619 um), 1.6 um wide, 20 of VDD and 21 of VSS. The
+same-net pitch is 10.8 um, and VDD and VSS alternate 5.4 um apart. The
+hand-off LEF also lists the block's M8 straps as pin shapes of their nets.
 
-.. list-table:: Supply grid (run 09)
+.. list-table:: Supply grid (run 12)
    :header-rows: 1
    :widths: 12 14 16 18 40
 
@@ -184,7 +194,8 @@ is 10.8 um, and VDD and VSS alternate 5.4 um apart.
      - vertical
      - 1.6
      - 10.8
-     - VDD at x = 9.18 + 10.8k, VSS at x = 3.78 + 10.8k, k = 0 to 20
+     - VDD at x = 9.18 + 10.8k (k = 0 to 19), VSS at x = 3.78 + 10.8k
+       (k = 0 to 20)
    * - M8
      - horizontal
      - 1.6
@@ -193,7 +204,7 @@ is 10.8 um, and VDD and VSS alternate 5.4 um apart.
    * - M7
      - vertical
      - 0.544
-     - 5.226
+     - 5.184
      - both nets over the whole outline, a VDD and a VSS strap in the
        channel west of each tile column
    * - M1, M2
@@ -213,11 +224,11 @@ the block's M8.
 Current and IR drop
 ~~~~~~~~~~~~~~~~~~~
 
-The block draws 91.5 mW at the typical corner on the sustained workload
-(run 09 sign-off), which is 131 mA from 0.7 V or 2.84 A/mm\ :sup:`2` over its
-outline. The twelve tiles draw 74.4 mW of it (6.2 mW each, from the tile's
-own run) and the top's own cells 17.1 mW. The 32 copies together draw about
-2.9 W.
+The block draws 94.7 mW at the typical corner on the sustained workload
+(run 12 sign-off), which is 136 mA from 0.7 V or 3.00 A/mm\ :sup:`2` over its
+outline. The twelve tiles draw 77.3 mW of it (6.44 mW each, from the tile's
+own sign-off in run 12) and the top's own cells 17.4 mW. The 32 copies
+together draw about 3.0 W.
 
 The specification allows a static drop of 3% of the supply on each rail
 inside the block and divides it between the levels, because their drops add.
@@ -245,7 +256,7 @@ organic substrate run from about 60 to 150 um, and solder (C4) bumps from
 copper pillars. At this pitch each rail has one bump for every
 5,000 um\ :sup:`2`, about ten over each copy.
 
-.. list-table:: Static IR drop of the top (typical, workload, 91.5 mW)
+.. list-table:: Static IR drop of the top (typical, workload)
    :header-rows: 1
    :widths: 38 12 12 12 14
 
@@ -256,9 +267,14 @@ copper pillars. At this pitch each rail has one bump for every
      - Run
    * - Ideal, over all M9 pins (sign-off)
      - 0.37%
-     - 0.45%
+     - 0.42%
      - 2.0%
-     - 09
+     - 12
+   * - 50 um bumps, first VDD bump at (25, 25) um
+     - 1.66%
+     - 1.43%
+     - 2.0%
+     - 12
    * - 50 um bumps, first VDD bump at (25, 25) um
      - 1.60%
      - 1.31%
@@ -280,35 +296,44 @@ copper pillars. At this pitch each rail has one bump for every
      - 2.0%
      - 09
 
-At 50 um the worst VDD drop is 11.2 mV, at a register in the control strip's
-north-west corner, where the nearest VDD bump is furthest away. The worst
-segment current in the grid is 2.4 mA on VDD. Inside each tile its own drop
-adds to this, 0.27% against its 1.0% share (run 09, fed ideally at its M6
-pins).
+The rows of run 12 are on the release layout at 94.7 mW. The rows of run 09
+are on run 09's layout, at its larger outline and 91.5 mW, and were not
+repeated on the release layout. At the one alignment that both runs share,
+the release layout drops 0.06 points more on VDD and 0.12 points more on
+VSS, so take the run 09 figures at other pitches and alignments as a guide
+only.
+
+At 50 um the worst VDD drop of the release layout is 11.6 mV, at a clock
+buffer in the control strip's north-west corner, where the nearest VDD bump
+is furthest away. The worst segment current in the grid is 3.4 mA on VDD
+(run 12). Inside each tile its own drop adds to this, 0.25% against its 1.0%
+share (run 12, fed ideally at its M6 pins).
 
 What your grid and bumps must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 50 um the block stays within its 2.0% share, with 0.4 points to spare at
-the worse of the two alignments that were analysed. At 60 um only six bumps
-of each rail land on a copy, and VSS drops 2.70%. The drop grows steeply with
-the pitch, and at 150 um only one bump of each rail lands on a copy and the
-drop is many times the share. Give each copy the following:
+At 50 um the release layout stays within its 2.0% share, with 0.34 points to
+spare on VDD (run 12). On run 09's layout, at 60 um only six bumps of each
+rail landed on a copy and VSS dropped 2.70%, over the share. The drop grows
+steeply with the pitch, and at 150 um only one bump of each rail lands on a
+copy and the drop is many times the share (run 09). Give each copy the
+following:
 
 - VDD and VSS bumps alternating on a pitch of 50 um or less, so that each
   rail has a bump for every 5,000 um\ :sup:`2` of the block, about ten of
   each rail over each copy.
 - Pads, or a redistribution layer under the bumps, at least 25 um across,
   with V9 cuts onto every M9 strap of the bump's rail that they cover.
-- 14.2 mA for each bump, the block's 131 mA at the typical corner shared
-  over the bumps of one rail in a full array (run 09). The current of a
+- 15.0 mA for each bump, the block's 136 mA at the typical corner shared
+  over the bumps of one rail in a full array (run 12). The current of a
   single bump varies with its place over the block, and no bump's own
   current was taken from the analysis.
 
 The margin at 50 um is small, and the drop depends on where the array falls
-on each copy. Only two alignments were analysed, so check the bump map of
-your die against each copy with ``make ir-bumps`` and the copy's own offset
-(``IR_BUMP_X0`` and ``IR_BUMP_Y0``).
+on each copy. Only one alignment was analysed on the release layout, and two
+on run 09's, so check the bump map of your die against each copy with
+``make ir-bumps`` and the copy's own offset (``IR_BUMP_X0`` and
+``IR_BUMP_Y0``).
 
 With a coarser bump pitch, such as copper pillars at 100 um or more, your
 grid above the block must spread the current before it reaches the M9
@@ -320,9 +345,9 @@ yours to budget. No such grid was analysed.
 Clocks
 ------
 
-core_clk enters the west edge at mid-height (y = 101.676 um) on M4. Its
+core_clk enters the west edge at mid-height (y = 100.860 um) on M4. Its
 tree runs east in the channels between the tile rows and branches to each
-tile's west clock pin and to both strips. cfg_clk enters at y = 92.560 um on
+tile's west clock pin and to both strips. cfg_clk enters at y = 91.728 um on
 M6 and has a small tree in the control strip only.
 
 Insertion delay
@@ -342,35 +367,35 @@ port registers are those among them that face the block's ports.
      - FF
      - Run
    * - core_clk, mean over the top's own registers (sign-off)
-     - 328.0
-     - 240.1
-     - 189.8
-     - 09
+     - 322.5
+     - 236.7
+     - 188.0
+     - 12
    * - core_clk, control strip registers
-     - 324.5 to 333.0
+     - 319.7 to 328.7
      -
-     - 185.3 to 193.4
-     - 09
+     - 183.5 to 192.8
+     - 12
    * - core_clk, drain strip registers
-     - 312.1 to 315.0
+     - 307.3 to 311.6
      -
-     - 187.0 to 188.7
-     - 09
+     - 186.1 to 188.6
+     - 12
    * - core_clk, tile clock pins
-     - 187.4 to 205.3
+     - 181.2 to 201.8
      -
-     - 109.8 to 125.3
-     - 09
+     - 105.4 to 123.3
+     - 12
    * - core_clk, tile registers (pin arrival and the tile view's insertion)
-     - 296.9 to 339.1
+     - 306.5 to 349.9
      -
-     - 176.7 to 203.9
-     - 09
+     - 180.4 to 211.3
+     - 12
    * - cfg_clk, mean over its registers (sign-off)
-     - 88.1
-     - 65.0
-     - 52.0
-     - 09
+     - 88.8
+     - 66.5
+     - 53.8
+     - 12
 
 The control strip, drain strip and tile figures at SS and FF come from the
 layout flow's final clock report. The flow reports no TT figure for them.
@@ -384,40 +409,47 @@ layout flow's final clock report. The flow reports no TT figure for them.
      - Bar
      - Run
    * - core_clk skew across the hierarchy, flat timing, SS and FF
-     - 26.9 and 22.0
+     - 34.8 and 26.3
      - 120
-     - 09
+     - 12
    * - Adjacent tiles' boundary registers, flat timing
-     - 1.3 at most
+     - 0.9 at most
      - 40
-     - 09
+     - 12
    * - Port registers from the mean arrival, SS (sign-off)
-     - 14.7
+     - 14.2
      - 35.7
-     - 09
+     - 12
    * - Spread of the top's own core_clk registers, SS (sign-off)
-     - 18.6
+     - 20.0
      -
-     - 09
+     - 12
 
 Balancing your tree
 ~~~~~~~~~~~~~~~~~~~
 
 The block's port budgets count from the mean clock arrival at the top's own
 registers, not from its clock pin, and every port register lies within
-14.7 ps of that mean (run 09). Treat each copy's core_clk pin as a sink
-with an insertion delay of 328.0 ps at SS, 240.1 ps at TT and 189.8 ps at
-FF (run 09), and balance the registers of yours that drive or capture the
+14.2 ps of that mean (run 12). Treat each copy's core_clk pin as a sink
+with an insertion delay of 322.5 ps at SS, 236.7 ps at TT and 188.0 ps at
+FF (run 12), and balance the registers of yours that drive or capture the
 block's ports to that arrival. Any skew between your registers and that
-arrival comes out of the port budgets below, at setup and at hold. The
-latency that the release run's timing views give at ``core_clk`` is (figure
-from the release run).
+arrival comes out of the port budgets below, at setup and at hold.
+
+The hand-off timing views give ``core_clk`` a clock tree path of 278.4 to
+327.2 ps at SS, 209.8 to 247.2 ps at TT and 169.2 to 202.9 ps at FF (run 12).
+These are the views' ``min_clock_tree_path`` and ``max_clock_tree_path``
+for a rising edge at 20 ps input transition, and they grow with the
+transition. A clock tree tool that balances to the view's
+``max_clock_tree_path`` would aim 4.7 ps late at SS, 10.5 ps at TT and
+14.9 ps at FF against the mean arrival above, and that difference would come
+out of the port budgets. Balance to the mean arrival instead.
 
 cfg_clk is asynchronous to core_clk and needs no phase relation to it. The
 register port's request and acknowledge levels each cross through a two-flop
 synchronizer, and the address and data are held stable by the handshake while
-they cross. Balance cfg_clk to 88.1 ps at SS, 65.0 ps at TT and 52.0 ps at FF
-(run 09) for the register port's budgets, and keep its period at 5 ns or
+they cross. Balance cfg_clk to 88.8 ps at SS, 66.5 ps at TT and 53.8 ps at FF
+(run 12) for the register port's budgets, and keep its period at 5 ns or
 more.
 
 Clock gating
@@ -491,7 +523,7 @@ in the drain strip, ahead of ``scan_out``. The top's own flops form three
 core_clk chains and one cfg_clk chain. Every chain therefore leaves the block
 from a rising-edge flop, and the block has no lockup latch at its ports.
 
-.. list-table:: Scan chains (run 09, scan shift simulation)
+.. list-table:: Scan chains (run 12, scan shift simulation)
    :header-rows: 1
    :widths: 22 14 12 12 12 28
 
@@ -541,17 +573,17 @@ from a rising-edge flop, and the block has no lockup latch at its ports.
 Shift both clocks at 10 ns (100 MHz). The block's mode ``shift`` times every
 port at 50% of that period from the mean clock arrival, and a full load of
 the longest chain takes 2,385 cycles, 23.9 us. In that mode the worst setup
-slack is the path from ``scan_en`` to the tile of row 0, column 3, +3.84 ns
-at SS, and the worst hold slack +7.4 ps at FF inside the top (run 09
-sign-off).
+slack is the path from ``scan_en`` to the tile of row 0, column 3, +3.98 ns
+at SS, and the worst hold slack +10.6 ps at FF, from ``stream_data[174]``
+(run 12 sign-off).
 
 ``scan_en`` is buffered from its pin to every scan enable and clock gate
 test enable pin and is never registered, as the scan shift check traced (run
-09). With 5 ns of input delay it keeps 3.84 ns of setup slack at SS, so its
-tree and the tiles' scan enable setup take about 1.2 ns. That is more than a core_clk
-period, and no capture at 714 ps right after ``scan_en`` falls is timed:
-change ``scan_en`` only with the clocks at the shift period. In mode ``func``
-it must be 0.
+12). With 5 ns of input delay it keeps 3.98 ns of setup slack at SS, so its
+tree and the tiles' scan enable setup take about 1.0 ns. That is more than a
+core_clk period, and no capture at 714 ps right after ``scan_en`` falls is
+timed: change ``scan_en`` only with the clocks at the shift period. In mode
+``func`` it must be 0.
 
 If you join the chains of several copies into longer chains, each chain
 leaves one copy from a rising-edge flop and enters the next on a rising-edge
@@ -568,7 +600,7 @@ at 5 ns, ``scan_en`` is held at 0, and the scan ports are not timed. In
 has 50% of the period. Every input is timed with a BUFx2_ASAP7_75t_R driver
 and every output with 5 fF, and every minimum delay is 0. The budgets count
 from the mean clock arrival at the top's own registers (see Balancing your
-tree).
+tree). The hand-off SDC of run 12 holds exactly the budgets below.
 
 .. list-table:: Port budgets, mode ``func``
    :header-rows: 1
@@ -577,31 +609,31 @@ tree).
    * - Ports
      - Clock
      - Budget (max)
-     - Worst slack (run 09)
+     - Worst slack (run 12)
    * - ``stream_valid``, ``stream_data``
      - core_clk
      - 320 ps input delay
-     - setup +31.0 ps at SS, the block's worst path
+     - setup +107.6 ps at SS, hold +10.6 ps at FF (the block's worst hold)
    * - ``stream_ready``
      - core_clk
      - 355 ps output delay
-     - setup +120.5 ps at SS
+     - setup +131.5 ps at SS
    * - ``drain_valid``, ``drain_data``
      - core_clk
      - 285 ps output delay
-     - hold +43.0 ps at FF
+     - hold +50.0 ps at FF
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - cfg_clk
      - 2.25 ns input delay
-     - hold +9.2 ps at FF
+     - hold +17.5 ps at FF
    * - ``reg_ack``, ``reg_rdata``
      - cfg_clk
      - 2.25 ns output delay
-     -
+     - hold +76.8 ps at FF
    * - ``core_rst_n``, ``cfg_rst_n``
      - none
      - one core_clk period to the synchronizers
-     -
+     - +588.8 ps at SS
    * - ``scan_en``
      - both
      - 0 by case analysis
@@ -611,12 +643,16 @@ tree).
      - not timed
      -
 
-Note that the block's worst setup path starts at ``stream_data[191]`` with
-only +31.0 ps at SS (run 09), so the 320 ps input budget binds and leaves you
-no more. Hold at the register port inputs is +9.2 ps at FF with a minimum
-delay of 0, so the clock-to-output and wires of your launching registers are
-your hold margin, less any skew between your cfg_clk tree and the block's
-port registers.
+The slacks are sign-off's, read from its worst path to each endpoint, so a
+port path into a register whose worst path starts elsewhere is not among
+them. The block's worst setup path lies inside a regeneration pipeline
+(+88.6 ps at SS, run 12). The worst stream input, ``stream_data[191]``,
+keeps +107.6 ps at SS within the 320 ps budget. That margin is the block's,
+not extra time for your wires, so keep to the budget. The block's worst hold
+path starts at ``stream_data[174]``, with +10.6 ps at FF and a minimum delay
+of 0, and the register port inputs keep +17.5 ps at FF (run 12). The
+clock-to-output and wires of your launching registers are therefore your hold
+margin, less any skew between your trees and the block's port registers.
 
 Use one SDC for each mode. The block's own constraints read a helper of the
 sign-off tool to find the mean clock arrival, so they are not meant for your
@@ -630,48 +666,251 @@ flow. The hand-off holds a stand-alone SDC for each mode:
      - Hand-off SDC
      - Use
    * - ``func``
-     - (from the release run)
+     - ``build/handoff/wga_top/wga_top.func.sdc``
      - timing at 714 ps and 5 ns, ``scan_en`` held at 0
    * - ``shift``
-     - (from the release run)
+     - ``build/handoff/wga_top/wga_top.shift.sdc``
      - scan shift at 10 ns on both clocks
 
 Hand-off views and corners
 --------------------------
 
-This section is completed from the release run.
+The hand-off views were made by ``make handoff`` in run 12, from the routed
+databases that sign-off judged, and were then read back as your flow will
+read them. Every file of the block is in ``build/handoff/wga_top/``, with a
+``README.txt`` that lists the views and the port budgets' reference pins.
+``build/handoff/wga_tile/`` holds the same set for the tile, which you need
+only to time the top's netlist with its tiles.
 
-.. list-table:: Hand-off views
+.. list-table:: Hand-off views of ``wga_top`` (run 12)
    :header-rows: 1
-   :widths: 26 24 50
+   :widths: 16 20 32 32
 
    * - View
      - File
+     - How it was made
      - How it was read back
    * - LEF abstract
-     - (from the release run)
-     - (from the release run)
+     - ``wga_top.lef``
+     - written by the router from the routed database, with M1 to M7
+       obstructed over the whole outline, then M8, M9 and Pad opened and the
+       M8 and M9 straps added as VDD and VSS pin shapes
+     - read by KLayout and compared with the GDS: one macro, the same outline,
+       the same 411 signal pins on M4 and M6, VDD and VSS present, GDS metal
+       under every pin shape, and no GDS metal on M8 or M9 outside the
+       supply pins
    * - Liberty, SS (0.63 V, 100 C)
-     - (from the release run)
-     - (from the release run)
+     - ``wga_top.ss.lib``
+     - timing model written by the router, one corner a session, from the
+       routed database with the hand-off SPEF and the tile's hand-off
+       Liberty of the same corner
+     - read by OpenSTA: cell ``wga_top``, 411 pins equal to the netlist's
+       ports, with setup, hold, clock-to-output and clock tree path arcs
    * - Liberty, TT (0.70 V, 25 C)
-     - (from the release run)
-     - (from the release run)
+     - ``wga_top.tt.lib``
+     - as for SS
+     - as for SS
    * - Liberty, FF (0.77 V, 0 C)
-     - (from the release run)
-     - (from the release run)
+     - ``wga_top.ff.lib``
+     - as for SS
+     - as for SS, and the same 30 pins without arcs at every corner
    * - Netlist
-     - (from the release run)
-     - (from the release run)
+     - ``wga_top.v``, and ``wga_top.pg.v`` with supply pins
+     - ``wga_top.v`` copied from the routed netlist, tiles as ``wga_tile``
+       instances, without fill, tap and decap cells. ``wga_top.pg.v``
+       written by the router with VDD and VSS, taps and decaps
+     - ports equal to the LEF's 411 signal pins, and the supply netlist's
+       ports the same plus VDD and VSS
    * - GDS, tiles merged in
-     - (from the release run)
-     - (from the release run)
+     - ``wga_top.gds``
+     - copied from the routed database's GDS, all cells merged, the tile's
+       layout as cell ``wga_tile``
+     - read by KLayout: one top cell, no empty cell, outline 224.532 x
+       201.690 um as in the LEF, pin labels as in the LEF, and ``wga_tile``
+       placed 12 times and equal to the tile's own GDS
    * - Parasitics, per corner
-     - (from the release run)
-     - (from the release run)
+     - ``wga_top.ss.spef``, ``.tt.spef``, ``.ff.spef``
+     - extracted by OpenROAD from the routed DEF with the kit's one rule set
+       and via resistances, as sign-off's own parasitics. The TT and FF files
+       are copies of the SS one.
+     - read by OpenSTA in every timing session below, with no loaded net
+       left without parasitics
    * - SDC, ``func`` and ``shift``
-     - (from the release run)
-     - (from the release run)
+     - ``wga_top.func.sdc``, ``wga_top.shift.sdc``
+     - written by OpenROAD from each mode's constraints on the routed design
+       at all three corners, with every value resolved
+     - checked to hold no sourced script, machine path or mean-arrival
+       helper, and timed in each mode and corner below
+
+The 30 pins without arcs are inputs that the design ignores,
+``reg_wdata[31:17]`` and the reserved ``stream_data[190:176]``. Every
+input and output delay in the SDC counts from a ``-reference_pin``, the
+register clock pin nearest the mean clock arrival at all three corners:
+
+.. list-table:: Port budget reference pins (run 12, hand-off README)
+   :header-rows: 1
+   :widths: 14 40 14 14 14
+
+   * - Clock
+     - Reference pin
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - core_clk
+     - ``u_regen_r0.norm_exponent[5]$_DFF_P_/CLK``
+     - 322.4 (mean 322.5)
+     - 236.8 (mean 236.7)
+     - 187.9 (mean 188.0)
+   * - cfg_clk
+     - ``u_reg_port.address_hold[10]$_DFFE_PP_/CLK``
+     - 88.7 (mean 88.8)
+     - 66.5 (mean 66.5)
+     - 53.9 (mean 53.8)
+
+Both modes use the same pins. Each pin's arrival is within 0.1 ps of the
+mean, so the budgets in the hand-off SDC match those of sign-off to within
+0.1 ps.
+
+The corners are those of the kit's NLDM libraries, SS (0.63 V, 100 C), TT
+(0.70 V, 25 C) and FF (0.77 V, 0 C). ASAP7 has one extraction rule set and no RC
+corners, so all three SPEF files hold the same extraction. Sign-off timed
+both modes at all three corners, and so did the read-back. OpenSTA timed
+each level, mode and corner in a session of its own from the hand-off
+netlist, SPEF and SDC, the top with the tile's hand-off Liberty of the
+corner. Every slack agrees with sign-off's to within the read-back's
+tolerance of 3 ps, and the read-back passed:
+
+.. list-table:: Read-back slack against sign-off (ps, run 12)
+   :header-rows: 1
+   :widths: 14 10 10 14 14 14 14
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup, hand-off
+     - Setup, sign-off
+     - Hold, hand-off
+     - Hold, sign-off
+   * - ``wga_top``
+     - func
+     - SS
+     - 88.6
+     - 88.6
+     - 31.7
+     - 31.8
+   * - ``wga_top``
+     - func
+     - TT
+     - 179.8
+     - 179.9
+     - 17.8
+     - 17.8
+   * - ``wga_top``
+     - func
+     - FF
+     - 219.0
+     - 218.9
+     - 10.6
+     - 10.6
+   * - ``wga_top``
+     - shift
+     - SS
+     - 3979.0
+     - 3979.0
+     - 31.7
+     - 31.8
+   * - ``wga_top``
+     - shift
+     - TT
+     - 4261.2
+     - 4261.3
+     - 17.8
+     - 17.8
+   * - ``wga_top``
+     - shift
+     - FF
+     - 4420.7
+     - 4420.7
+     - 10.6
+     - 10.6
+   * - ``wga_tile``
+     - func
+     - SS
+     - 59.7
+     - 58.0
+     - 35.7
+     - 35.7
+   * - ``wga_tile``
+     - func
+     - TT
+     - 147.4
+     - 147.9
+     - 20.7
+     - 20.7
+   * - ``wga_tile``
+     - func
+     - FF
+     - 195.2
+     - 195.2
+     - 12.2
+     - 11.9
+   * - ``wga_tile``
+     - shift
+     - SS
+     - 2222.9
+     - 2221.2
+     - 25.3
+     - 25.3
+   * - ``wga_tile``
+     - shift
+     - TT
+     - 2301.7
+     - 2302.2
+     - 16.7
+     - 16.7
+   * - ``wga_tile``
+     - shift
+     - FF
+     - 2344.6
+     - 2344.7
+     - 10.8
+     - 10.8
+
+The largest difference is 1.7 ps, the tile's setup at SS in both modes. The
+top reads its tiles through their Liberty views in both sign-off and the
+read-back, so the top's rows compare the views and are not a flat timing.
+The project's flat timing check (*Project checks*, section Flat timing across
+the hierarchy) times one copy with every tile inside it, from the routed
+netlists and their extracted parasitics, at SS and FF:
+
+.. list-table:: Flat timing of one copy, worst slack (ps, run 12)
+   :header-rows: 1
+   :widths: 16 16 16 16
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - 72.7
+     - 30.6
+   * - func
+     - FF
+     - 215.8
+     - 12.9
+   * - shift
+     - SS
+     - 3955.8
+     - 27.4
+   * - shift
+     - FF
+     - 4406.3
+     - 10.8
+
+Note that the flat setup slack at SS is 15.9 ps below sign-off's figure for
+the top (+88.6 ps), which times the tiles through their views. Both are met,
+and the flat timing check passed, with the skew figures shown under Clocks.
 
 What was not checked
 --------------------
@@ -679,27 +918,33 @@ What was not checked
 - IR drop. Sign-off's figures feed the top over all of its M9 pins and are
   estimates. The bump-fed figures above model the bumps as feeds on the strap
   crossings under each pad, with ideal bumps and no package, and only the
-  bumps over one copy, at two alignments of the 50 um array. Your own grid on
-  the Pad layer, the bumps' own resistance and the current of neighbouring
-  copies are not in them. All are static drops at the typical corner, and no
-  dynamic drop was analysed.
+  bumps over one copy. The release layout was analysed at one alignment of
+  the 50 um array, and run 09's layout at two, and at 60 and 150 um. Your
+  own grid on the Pad layer, the bumps' own resistance and the current of
+  neighbouring copies are not in them. All are static drops at the typical
+  corner, and no dynamic drop was analysed.
 - Power. The activity comes from the workload run without cell delays, so
   glitch power is left out. Each tile counts with the power of its own run.
   Power was analysed at the typical corner only.
 - Electromigration. ASAP7's technology LEF gives no current limits, so no
   wire, via or pin of the grid was held to one. The largest segment currents
-  are in the grid's current reports, 2.4 mA on VDD at the 50 um bump pitch
-  (run 09).
+  are in the grid's current reports, 3.4 mA on VDD at the 50 um bump pitch
+  (run 12).
 - DRC of the whole block. Sign-off runs the kit's deck on 97 of the block's
-  483 windows (run 09). The rest were not checked.
+  483 windows (run 12). The rest were not checked.
 - Antennas. ASAP7 has no antenna rules, so none were checked.
+- Hand-off views in other tools. The views were read back with KLayout and
+  OpenSTA only. No other place-and-route or timing tool read them.
 - Placement other than R0, and signal wires of yours over the block, were
-  not tried.
+  not tried. This includes wires on M8 and M9 between the straps, where the
+  hand-off LEF has no obstruction.
 - Timing between copies, and any chain joined across copies, are yours to
   time. Flat timing covers one copy with its tiles.
 - At-speed capture in scan. Only shift (10 ns) and the functional mode are
   timed.
 - The scan shift simulation has no timing. It shows how the chains are
   connected and that they shift from the first edge.
-- The four-state reset check runs on the RTL only, where an unknown that
-  enters an ``if`` takes its else branch.
+- The four-state reset check ran on the RTL and on both levels' synthesized
+  and routed netlists, without timing (run 12). It checks the outputs only,
+  so a register that no reset clears may stay unknown inside the block
+  without failing it.
