@@ -180,6 +180,9 @@ pins are its M9 straps. They run vertically over the full height of the core
 (y = 1.071 to 200.619 um), 1.6 um wide, 20 of VDD and 21 of VSS. The
 same-net pitch is 10.8 um, and VDD and VSS alternate 5.4 um apart. The
 hand-off LEF also lists the block's M8 straps as pin shapes of their nets.
+Note that the last VDD strap stands at x = 214.38 um, so the east 10 um of
+the block, with the drain strip, has no VDD strap on M9 and is fed on VDD
+through M8 alone. Sign-off's IR drop and the bump run include this.
 
 .. list-table:: Supply grid (run 12)
    :header-rows: 1
