@@ -212,3 +212,9 @@ ci:
 include checks/checks.mk
 include flow/handoff/handoff.mk
 include eco/eco.mk
+
+# The 1.6 GHz grade. A copy of the sources made by the grade's own rules
+# holds this Makefile too, without the grade's folder.
+ifneq ($(wildcard grade_1g6/grade.mk),)
+  include grade_1g6/grade.mk
+endif
