@@ -188,9 +188,18 @@ bench-rtl:
 	@$(call run,bench-rtl,$(BUILD)/tb/run.log,tb/run.sh all)
 
 # every level from a clean checkout to GDS, the release 1.1 ECO included,
-# then the whole sign-off and the project's own checks, the IR drop fed at
-# bumps and the hand-off views of each top
-signoff: signoff-tile signoff-top checks ir-bumps handoff signoff-eco checks-eco ir-bumps-eco handoff-eco
+# then the whole sign-off of the tile, the release 1.1 top and both levels
+# of the 1.6 GHz grade, with the project's own checks, the IR drop fed at
+# bumps and the hand-off views. The release 1.0 top is rebuilt as the ECO's
+# start, and make signoff-1.0 signs it off with its own checks.
+.PHONY: checks-tile signoff-1.0
+signoff: signoff-tile checks-tile signoff-eco checks-eco ir-bumps-eco handoff-eco \
+  signoff-tile-1g6 signoff-top-1g6 checks-1g6 ir-bumps-1g6 handoff-1g6
+signoff-1.0: signoff-top checks ir-bumps handoff
+
+# the tile's own checks, which checks-eco leaves out
+checks-tile: check-fanout-tile check-floorplan-tile check-vt-share-tile check-xprop-tile check-xprop-tile-final \
+  check-scan-shift-tile
 
 # Judge the tile and the release 1.1 top against the release bars, and the
 # release 1.0 top with release-1.0. A release run compares its figures with

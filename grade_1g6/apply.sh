@@ -52,6 +52,13 @@ for source, target in (("design.json", "wga_top_1g6.json"), ("designs/wga_tile.j
         json.dump(design, file, indent=2)
         file.write("\n")
 PY
+# Keep a copy whose content is unchanged, so that runs reading it are not
+# disturbed.
+if [ -d "$out" ] && diff -r -q "$work" "$out" > /dev/null; then
+  rm -rf "$work"
+  echo "apply: 1.6 GHz grade sources in $out are unchanged"
+  exit 0
+fi
 rm -rf "$out"
 mv "$work" "$out"
 echo "apply: 1.6 GHz grade sources in $out"
