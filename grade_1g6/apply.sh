@@ -52,13 +52,9 @@ for source, target in (("design.json", "wga_top_1g6.json"), ("designs/wga_tile.j
         json.dump(design, file, indent=2)
         file.write("\n")
 PY
-# Keep a copy whose content is unchanged, so that runs reading it are not
-# disturbed.
-if [ -d "$out" ] && diff -r -q "$work" "$out" > /dev/null; then
-  rm -rf "$work"
-  echo "apply: 1.6 GHz grade sources in $out are unchanged"
-  exit 0
-fi
-rm -rf "$out"
-mv "$work" "$out"
+# Bring the copy up to date in place, rewriting only the files whose
+# content changed, so that runs reading it or working in it go on.
+mkdir -p "$out"
+rsync -rlp --checksum --delete "$work/" "$out/"
+rm -rf "$work"
 echo "apply: 1.6 GHz grade sources in $out"
