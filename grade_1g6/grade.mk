@@ -122,3 +122,31 @@ release-1g6:
 	  signoff run -j $(SIGNOFF_JOBS) --release signoff/wga_tile_1g6.toml --out $(BUILD)/signoff/release/wga_tile_1g6)
 	@$(call run,release-top-1g6,$(BUILD)/signoff/release/wga_top_1g6.log,\
 	  signoff run -j $(SIGNOFF_JOBS) --release signoff/wga_top_1g6.toml --out $(BUILD)/signoff/release/wga_top_1g6)
+
+# hand-off views of the grade and their read-back
+-include grade_1g6/handoff.mk
+
+# Hand-over reports of the grade: the stage-delay table and the fan-out of
+# both levels, written by the copy's reports target and copied into runs/
+# by reports-commit-1g6, with paths from the project's root. RUN names the
+# run whose databases are read.
+GRADE_REPORTS := $(GRADE)/reports
+.PHONY: reports-1g6 reports-commit-1g6
+reports-1g6: $(GRADE_SRC)/Makefile
+	@$(call grade_make,reports,$(GRADE_CHECK_VARS) RUN=$(RUN) DESIGN_COMMIT=$(DESIGN_COMMIT) \
+	  'report_commit=$(report_commit)' 'report_command=make reports-1g6 RUN=$(RUN)')
+
+reports-commit-1g6:
+	@for name in stage_delay fanout; do \
+	  if ! grep -q '^Run $(RUN), ' $(GRADE_REPORTS)/$$name.txt 2>/dev/null; then \
+	    echo "reports-commit-1g6: $(GRADE_REPORTS)/$$name.txt is not of run $(RUN); run make reports-1g6 RUN=$(RUN) first"; \
+	    exit 1; fi; \
+	  sed 's|$(CURDIR)/||g' $(GRADE_REPORTS)/$$name.txt > runs/$${name}_1g6.txt; \
+	  echo "reports-commit-1g6: runs/$${name}_1g6.txt"; done
+
+# Copy the grade's routed pictures into the run records.
+.PHONY: images-1g6
+images-1g6: $(GRADE_SRC)/Makefile
+	@$(call grade_make,$(abspath $(GRADE_TILE))/final.png $(abspath $(GRADE_TOP))/final.png)
+	cp $(GRADE_TILE)/final.png runs/images/wga_tile_1g6_routed.png
+	cp $(GRADE_TOP)/final.png runs/images/wga_top_1g6_routed.png
