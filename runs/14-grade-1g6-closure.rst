@@ -229,6 +229,13 @@ Figures
    CHECK vt_share_wga_tile PASS    SLVT 11.6%
    CHECK vt_share_wga_top PASS     SLVT 14.4%
 
+Global routing ended with no overflow at either level. The tile's layers
+are 25.2% used in all (M3 most, at 29.8%), and the top's 12.8%, its
+tightest spot in the control strip at (9.1, 75.2) um at 87% of what
+detailed routing can fill. The routed pictures show the same placement as
+the 1.4 GHz grade's: the control strip's fences beside each tile row and
+the drain strip along the east edge.
+
 Not run here: sign-off, the flat timing and scan checks, and the hand-off
 (run 15). The trials ran on the tile alone and are not repeatable from the
 committed files, which hold only the settings chosen.
