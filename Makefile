@@ -194,7 +194,7 @@ bench-rtl:
 # start, and make signoff-1.0 signs it off with its own checks.
 .PHONY: checks-tile signoff-1.0
 signoff: signoff-tile checks-tile signoff-eco checks-eco ir-bumps-eco handoff-eco \
-  signoff-tile-1g6 signoff-top-1g6 checks-1g6 ir-bumps-1g6 handoff-1g6
+  signoff-tile-1g6 signoff-top-1g6 checks-1g6 ir-bumps-1g6 handoff-1g6 check-lef-1g6 check-lef-faults-1g6
 signoff-1.0: signoff-top checks ir-bumps handoff
 
 # the tile's own checks, which checks-eco leaves out

@@ -43,6 +43,8 @@ check-stage-delay   4  route-tile route-top
 check-fanout        4  route-tile route-top
 check-floorplan     4  route-tile route-top
 check-vt-share      4  route-tile route-top
+check-lef-1g6       4  route-eco route-tile-1g6 route-top-1g6
+check-lef-faults-1g6 1 check-lef-1g6
 '
 
 declare -A cores needs state
