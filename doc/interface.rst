@@ -167,6 +167,25 @@ each column passes on 48 words. A receiver of a tile driven alone must count
 the 64 words of a drain from its first and must ignore drain_out between
 drains.
 
+Speed grades
+------------
+
+Release 1.1's function is built in two speed grades, which differ only in
+the core_clk period of mode ``func``. The 1.4 GHz grade, release 1.1 itself,
+runs at 714 ps, and the 1.6 GHz grade, release 1.2, at 625 ps. Everything
+in this document holds for both. The top's port budgets are the same figures
+in picoseconds in both grades, and the tile's ports keep 50% of the period,
+which is 312.5 ps at 625 ps. The latency N is the same number of edges in
+both, 22 as the testbench measured on release 1.1 (run 13), so a slice
+starts sooner in time at 1.6 GHz.
+
+The ID reads 0x5747_0204 in both grades. Its version field names a version
+of the register map, and both grades have the same map. A die holds one grade
+only, and its own clock configuration tells which one it runs. The hand-off
+views of the 1.6 GHz grade name their macros ``wga_top_1g6`` and
+``wga_tile_1g6``, so a die's netlist links only the grade that it was built
+for. The RTL and the testbench keep the names ``wga_top`` and ``wga_tile``.
+
 Stream records
 --------------
 
@@ -550,7 +569,8 @@ repeated without changing anything.
      - constant
      - bits 31:16 0x5747, bits 15:8 the release's version, bits 7:0
        LANES: 0x5747_0104 in release 1.0 (version 0x01) and 0x5747_0204 in
-       release 1.1 (version 0x02)
+       release 1.1 and its 1.6 GHz grade (version 0x02, section Speed
+       grades)
    * - 0x0004
      - SLICE_BASE
      - RW
