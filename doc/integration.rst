@@ -5,9 +5,10 @@ Catamarca-WGA (``wga_top``) is a hardened block that accumulates the output
 layer's weight gradient for a slice of 12 vocabulary rows by 16 hidden
 columns. It holds twelve copies of one logic-only tile in three rows of four,
 a control strip on its west edge and a narrow drain strip on its east edge.
-Records stream in on the west edge at core_clk (714 ps), the register port
-runs on cfg_clk (5 ns, asynchronous), and each finished slice drains out of
-the east edge. You place 32 copies of the block on the training die.
+Records stream in on the west edge at core_clk (714 ps, or 625 ps in the
+1.6 GHz grade), the register port runs on cfg_clk (5 ns, asynchronous), and
+each finished slice drains out of the east edge. You place 32 copies of the
+block on the training die.
 What the ports and registers do is specified in *Catamarca-WGA ports and
 registers*, and the block's own plan is in *Catamarca-WGA plan*.
 
@@ -58,6 +59,68 @@ notes holds for both releases unless a figure names run 13. For release
 
 The hand-off views of run 13 read back within 0.4 ps of sign-off's slack in
 every mode and corner.
+
+Release 1.2: the 1.6 GHz grade
+------------------------------
+
+Release 1.2 is release 1.1 closed at core_clk 625 ps (1.6 GHz), for dies
+whose cluster runs HBM3 at 6.4 Gb/s. Take it if your die clocks the block at
+1.6 GHz, and release 1.1 if it clocks it at 1.4 GHz. A die holds one grade
+only. The function, ports, registers, ID (0x5747_0204), modes, resets, scan
+ports and port budgets are those of release 1.1, so everything in these
+notes holds for both grades unless a figure names the grade. Software tells
+the grades apart by the die's own clock configuration, not by the ID.
+
+Take the grade's views from ``make handoff-1g6``. They name the macros
+``wga_top_1g6`` and ``wga_tile_1g6`` in the GDS top cell, the LEF macro, the
+Liberty cell and the netlists, so your netlist instantiates ``wga_top_1g6``
+and a die built for one grade cannot link the other grade's views. The
+outline (224.532 x 201.690 um), every pin's name, layer, shape and position,
+the supply straps and the bump plan are those of the 1.4 GHz grade, and a
+check compares the grade's LEF abstract with the 1.4 GHz one. You can
+therefore change the grade without changing your floorplan, routing or
+bumps.
+
+The grade's ``func`` SDC differs from the 1.4 GHz one only in the core_clk
+period of 625 ps, and its ``shift`` SDC keeps both clocks at 10 ns. The
+grade's top was laid out again from its RTL, so its clock insertion delays,
+port reference pins and the split of the top's own flops over chains 12 to
+14 are its own. Take the reference pins and arrivals from the grade's
+hand-off README.txt, and balance your tree to them as in section Balancing
+your tree. The top's chains 12 to 14 hold 1,247, 1,244 and 1,244 flops,
+where release 1.1's hold 1,270, 1,233 and 1,232.
+
+.. list-table:: Figures of the two grades
+   :header-rows: 1
+   :widths: 34 24 18 24
+
+   * - Figure
+     - 1.4 GHz, release 1.1 (run 13)
+     - 1.6 GHz goal
+     - 1.6 GHz, release 1.2 (run 16)
+   * - core_clk period
+     - 714 ps
+     - 625 ps
+     - 625 ps
+   * - Setup at SS, hold at FF (sign-off)
+     - +89.1 ps, +10.8 ps
+     - slack >= 0
+     - +34.3 ps, +13.5 ps
+   * - Power, workload, typical
+     - 94.4 mW
+     - at most 112 mW
+     - 101.1 mW
+   * - IR drop at 50 um bumps, VDD and VSS
+     - 1.64%, 1.52%
+     - 2.0%
+     - 1.87%, 1.60%
+
+The 1.6 GHz grade draws 101.1 mW on the workload (144 mA from 0.7 V,
+about 3.2 W for 32 copies), and its goal allows up to 112 mW. Fed at 50 um
+bumps its drop is 1.87% on VDD against the top's 2.0% share, so the margin is
+smaller than at 1.4 GHz. Check your bump map against each copy with
+``make ir-bumps-1g6``, and scale the current of each bump in section What
+your grid and bumps must provide with the grade's power.
 
 Outline and placement
 ---------------------

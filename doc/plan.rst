@@ -543,3 +543,265 @@ exceptions. Its goals bound the cells added (352, the 306 of the patch and
 15% for repair), the cells removed (130, the 118 swept and 10%) and the nets
 rerouted (900, the 605 touched and half as many again for neighbours that
 the router moves), and no start cell may move.
+
+Release 1.2: the 1.6 GHz grade
+------------------------------
+
+Release 1.2 is a second speed grade of release 1.1. It serves dies that run
+the cluster's HBM3 interface at 6.4 Gb/s a pin and clock core_clk at a
+quarter of that rate, 1.6 GHz (625 ps). The grade keeps release 1.1's
+function (NONFINITE at 0x0014, ID 0x5747_0204), ports, register map, modes,
+scan chains and clock gating, and the tile and block outlines with every pin
+position. You can therefore swap one grade for the other on a die and keep
+its floorplan and cluster routing. The grade has no RTL change of its own.
+
+The grade's levels are ``wga_tile_1g6`` and ``wga_top_1g6``. Their sign-off
+configurations, ``signoff/wga_tile_1g6.toml`` and
+``signoff/wga_top_1g6.toml``, include the locked limits of the same names.
+The grade's top is not an ECO. The full flow lays it out from release 1.1's
+RTL with twelve tiles of the grade. The 1.4 GHz releases are unchanged, and
+make still builds and signs them off.
+
+.. list-table:: Targets of the two grades
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - 1.4 GHz grade
+     - 1.6 GHz grade
+   * - core_clk period, mode ``func``
+     - 714 ps
+     - 625 ps
+   * - Stage spread, 20% of the period
+     - 143 ps
+     - 125 ps
+   * - Slowest stage in the stage delay check
+     - 613 ps
+     - 575 ps
+   * - Top port budgets (stream in, stream_ready out, drain out)
+     - 320, 355 and 285 ps
+     - 320, 355 and 285 ps
+   * - Tile port budgets, 50% of the period
+     - 357 ps
+     - 312.5 ps
+   * - Power, typical corner, workload
+     - no goal (tile 6.44 mW in run 12, top 94.4 mW in run 13)
+     - tile at most 7.7 mW, top at most 112 mW
+
+The top keeps its port budgets. They are the time that the cluster's own
+pins, wires and repeaters take outside the block, and those are the same in
+both grades. Taking 89 ps off release 1.0's port slacks (run 12) leaves about
++19 ps on the stream inputs and +43 ps on stream_ready.
+
+Both power goals give each accumulate about 4% more energy than release 1.1
+spends. At release 1.1's energy the tile would draw 6.44 x 714 / 625 =
+7.36 mW and the top 94.43 x 714 / 625 = 107.9 mW. The power grid is
+unchanged, and its drop at 50 um bumps grows with the current, from 1.64% at
+94.43 mW (run 13) to the top's 2.0% share at about 115 mW. The top's goal of
+112 mW stays a little below that.
+
+Everything else is as in release 1.1. This covers the uncertainty, cfg_clk at
+5 ns with the register port's 2.25 ns budget, scan shift at 10 ns, a latency
+of at most 32 cycles that is the same for every chunk, one record per 4
+cycles, the four-cycle adder loop, 24 flop loads a register, 120 ps of skew
+across the hierarchy, an SLVT share of at most 25%, utilization of 70% and
+66%, the layers and the IR drop shares. The latency stays at release 1.1's
+22 cycles (run 13), since the RTL is the same.
+
+Period budget at 625 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget keeps the flops and derate of section Timing plan. The logic left
+in a stage is L = (625 - 25 - 84 - 25 - 0.05 x 84) / 1.05 = 464 ps, against
+548 ps at 714 ps.
+
+.. list-table:: Period budget at SS, both grades
+   :header-rows: 1
+   :widths: 60 14 14
+
+   * - Item
+     - 714 ps
+     - 625 ps
+   * - Period
+     - 714
+     - 625
+   * - Setup uncertainty
+     - -25
+     - -25
+   * - Clock-to-output
+     - -84
+     - -84
+   * - Setup
+     - -25
+     - -25
+   * - 5% derate on clock-to-output and logic
+     - -32
+     - -27
+   * - Left for logic
+     - 548
+     - 464
+
+The stage delay check measures a stage from the launching clock pin to the
+data pin on derated figures, so its bar holds the clock-to-output and the
+derate as well as the logic. For the grade the bar is 464 + 84 = 548 ps,
+taken 5% larger for the derate, which gives 575 ps. The spread bar is 125 ps.
+Release 1.0's routed stages run from 465.5 to 588.7 ps (run 12), so the
+slowest of them lay above the grade's bar before any work.
+
+Closure as carried out
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every step was read at placement at the slow corner, with scan flops, clock
+gates, OCV and uncertainty in place, before the level went on to routing. The
+figures are the flow's, from run 14. Sign-off figures come from run 16, the
+grade's release run.
+
+1. Constraints at 625 ps. Both levels were synthesized to the 1.4 GHz
+   grade's aims in picoseconds (668 ps for the tile, 571 ps for the top), so
+   the netlists keep release 1.1's cell area, 1,422.2 um\ :sup:`2` for the
+   tile. At placement every tile stage met 625 ps (table below), and the
+   top's regeneration stages met it by +20.1 ps or more. A first placement
+   of the top with an earlier tile's views left release 1.1's transport net,
+   from the drain strip to the count in the control strip, at -118 ps, and
+   repair buffered it. The repair margins were then derived again (section Sizes
+   and margins of the grade).
+2. Balancing the existing registers. Work could have moved between the
+   adder loop's four stages, and between the multiplier's two stages and
+   prepare. No stage lay above the line at placement, so this was not
+   needed and no RTL patch was made.
+3. Cell choice. Repair put SLVT cells on the worst paths, and the power
+   recovery pass then returned cells with slack to LVT. The tile went from
+   13.6% SLVT after the clock tree to 11.6% routed, and the top from 18.2%
+   to 14.4%. Flops and clock buffers stay LVT.
+4. Added registers. No register was added, so the latency and the tile's
+   scan chains stay those of release 1.1.
+
+.. list-table:: Worst slack of each tile stage at placement (run 14)
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Stage
+     - Slack at 625 ps
+   * - add
+     - +10.1 ps
+   * - prepare
+     - +10.3 ps
+   * - normalize
+     - +21.0 ps
+   * - multiply_2
+     - +22.9 ps
+   * - align
+     - +32.2 ps
+   * - round
+     - +58.0 ps
+   * - multiply_1
+     - +94.4 ps
+
+Sizes and margins of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's floorplan holds the 1.4 GHz outline, a core of 751 sites by 228
+rows inside two rows of margin, 41.634 x 62.640 um. Any sizing for the
+shorter period therefore raises the utilization instead of the area. The
+floorplan check allows 2 points above the 70% goal.
+
+The top's floorplan holds the 1.4 GHz control strip, 27.702 um wide, so the
+die stays 224.532 x 201.690 um and every tile and pin stays where it was.
+
+A stage that setup repair stops at a margin M ends near 625 - 25 - 20 - M ps
+from clock pin to data pin, after the uncertainty and about 20 ps of setup.
+At 30 ps that is about 550 ps, 125 ps above the fastest lane stages (about
+425 ps) and 105 ps above the fastest regeneration stages (about 445 ps).
+Setup is therefore repaired at 30 ps after the clock tree and at 25 ps on the
+global routes, which read within a few ps of the extracted wires. The 1.4 GHz
+flow used 75 ps and 70 ps for its spread of 143 ps. At the fixed outline
+those margins filled the tile to 72.4%, over the floorplan check's band of
+72%. With 30 and 25 ps, the 1.4 GHz aims in picoseconds and the recovery
+pass, the tile fills 71.2% and the control strip 67.2% (run 14, which lists
+the trials). The routed stages then lie between 435.2 and 542.6 ps, 107.4 ps
+apart.
+
+Floorplan, clock and power of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the strip and channel widths, the layers and the power grid
+of the 1.4 GHz grade. A check compares each LEF abstract of the grade with
+the 1.4 GHz abstract of its level in size and in the name, layer and shape
+of each pin. Only the macro name may differ.
+
+The clock tree is built as at 1.4 GHz, with its trunk in the row channels and
+a branch to each tile's west clock pin and to both strips. The 40 ps budget
+between the boundary registers of adjacent tiles stays, with the tile inputs'
+minimum delay of -40 ps. It is 6.4% of 625 ps, against 5.6% of 714 ps. Flat
+timing reads 29.6 ps of skew across the hierarchy at SS and at most 0.4 ps
+between adjacent tiles (run 16).
+
+Faster cells shorten hold paths, so the grade's hold at FF is checked
+afresh. The hold margins stay at 12 ps in the tile and 16 ps at the top.
+Sign-off reads +8.9 ps in the tile and +13.5 ps at the top at FF, and flat
+timing +11.5 ps (run 16).
+
+Power rises with the clock and with sizing. Most of the block's power is
+switching and internal power in the flops and the clock tree, and the kit's
+leakage is small beside it. An SLVT cell therefore adds little power, while
+upsizing and buffers add more. The recovery pass returns upsized cells with
+slack to smaller sizes as well as to LVT.
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade is built from a copy of the release sources under
+``build/1g6/src``. Release 1.1's patches (``eco/``) are applied to the copy
+first, then the grade's (``grade_1g6/*.patch``), and the copy's own Makefile
+builds both grade levels into ``build/1g6``. The release sources are not
+edited.
+
+.. list-table:: The grade's patches
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Patch
+     - Change
+   * - Constraints
+     - core_period 625 in the tile's flow and functional constraints and in
+       the top's flow, functional and view constraints. The shift mode
+       stays at 10 ns, and both grades use the clock, port and budget files
+       unchanged.
+   * - Design files
+     - a design period of 0.625 ns, and release 1.1's count module in the
+       tile's bench file list
+   * - Flow
+     - the floorplans hold the 1.4 GHz tile outline and control strip,
+       setup repair keeps 30 ps after the clock tree and 25 ps on the global
+       routes, and a power recovery pass after the global-route repair keeps
+       25 ps
+   * - Make
+     - the tile's synthesis aim becomes part of its synthesis stamp, so a
+       change of aim resynthesizes the tile
+
+``grade_1g6/grade.mk`` holds the grade's make targets:
+
+.. list-table:: Make targets of the grade
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Target
+     - Result
+   * - ``route-tile-1g6``, ``route-top-1g6``
+     - the routed databases in ``build/1g6``
+   * - ``equiv-tile-1g6``, ``equiv-top-1g6``
+     - equivalence of each final netlist with the grade's RTL
+   * - ``early-tile-1g6``, ``early-top-1g6``
+     - early sign-off of each placed level
+   * - ``bench-1g6``
+     - the release testbench on the grade's RTL
+   * - ``checks-1g6``
+     - the project's own checks, with the stage bars of 575 ps and 125 ps
+   * - ``signoff-tile-1g6``, ``signoff-top-1g6``
+     - sign-off of each grade level
+   * - ``ir-bumps-1g6``
+     - the top's static IR drop fed at 50 um bumps
+   * - ``handoff-1g6``
+     - the grade's hand-off views and their read-back
+   * - ``release-1g6``
+     - both grade levels judged against the release bars
