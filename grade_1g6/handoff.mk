@@ -34,7 +34,8 @@ check-lef-1g6: check-lef-tile-1g6 check-lef-top-1g6
 # Build the four abstracts. The release's LEF rules expect their folders.
 .PHONY: lef-views-1g6
 lef-views-1g6: $(GRADE_SRC)/Makefile
-	@mkdir -p $(dir $(LEF_MATCH_TILE_REFERENCE)) $(dir $(LEF_MATCH_TOP_REFERENCE))
+	@mkdir -p $(dir $(LEF_MATCH_TILE_REFERENCE)) $(dir $(LEF_MATCH_TOP_REFERENCE)) \
+	  $(GRADE_HANDOFF)/work/wga_tile $(GRADE_HANDOFF)/work/wga_top $(dir $(LEF_MATCH_TILE)) $(dir $(LEF_MATCH_TOP))
 	@$(MAKE) --no-print-directory HANDOFF=$(BUILD)/handoff_eco HANDOFF_TOP_DIR=$(ECO) \
 	  $(LEF_MATCH_TILE_REFERENCE) $(LEF_MATCH_TOP_REFERENCE)
 	@$(call grade_make,$(abspath $(LEF_MATCH_TILE)) $(abspath $(LEF_MATCH_TOP)),$(GRADE_HANDOFF_VARS))
