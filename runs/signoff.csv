@@ -13,6 +13,20 @@ wga_tile,setup_slack_ns,0.058
 wga_tile,synth_cells,9404
 wga_tile,timed_endpoints,9942
 wga_tile,wire_length_um,44653.4
+wga_tile_1g6,bench_chunk_latency_cycles,22
+wga_tile_1g6,bench_record_cycles,4
+wga_tile_1g6,cell_area_um2,1760.59
+wga_tile_1g6,core_area_um2,2496.5
+wga_tile_1g6,die_area_um2,2607.95
+wga_tile_1g6,excepted_endpoints,2387
+wga_tile_1g6,exceptions,3
+wga_tile_1g6,hold_slack_ns,0.008921
+wga_tile_1g6,period_ns,0.625
+wga_tile_1g6,power_mw,6.83656
+wga_tile_1g6,setup_slack_ns,0.025508
+wga_tile_1g6,synth_cells,9393
+wga_tile_1g6,timed_endpoints,9942
+wga_tile_1g6,wire_length_um,45084.3
 wga_top,bench_chunk_latency_cycles,22
 wga_top,bench_record_cycles,4
 wga_top,cell_area_um2,3792.51
@@ -29,6 +43,22 @@ wga_top,setup_slack_ns,0.08864
 wga_top,synth_cells,20519
 wga_top,timed_endpoints,18714
 wga_top,wire_length_um,156934
+wga_top_1g6,bench_chunk_latency_cycles,22
+wga_top_1g6,bench_record_cycles,4
+wga_top_1g6,cell_area_um2,3793.42
+wga_top_1g6,chunk_latency_spread_cycles,0
+wga_top_1g6,core_area_um2,44369.9
+wga_top_1g6,die_area_um2,45285.9
+wga_top_1g6,excepted_endpoints,4387
+wga_top_1g6,exceptions,11
+wga_top_1g6,hold_slack_ns,0.013489
+wga_top_1g6,max_delays_ns,10.625
+wga_top_1g6,period_ns,0.625
+wga_top_1g6,power_mw,101.14
+wga_top_1g6,setup_slack_ns,0.034311
+wga_top_1g6,synth_cells,20586
+wga_top_1g6,timed_endpoints,18866
+wga_top_1g6,wire_length_um,159895
 wga_top_eco,bench_chunk_latency_cycles,22
 wga_top_eco,bench_record_cycles,4
 wga_top_eco,cell_area_um2,3822.5
