@@ -277,3 +277,89 @@ that closed each row on the ECO database.
        synthesized and routed netlists.
      - four-state check on the patched RTL and the ECO netlists
      - passed: all three (run 13)
+
+Release 1.2
+-----------
+
+The plan of release 1.2, the 1.6 GHz grade (section Release 1.2 of
+*Catamarca-WGA plan*), was reviewed against the requirements, the grade's
+locked limits and the specification and run records of releases 1.0 and 1.1
+before the grade was built. Findings G1 to G5 and their fixes are part of the
+plan. Run 14 carried out the closure, and run 16, the grade's release run,
+passed the test of each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 26 23 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - Scaling the port budgets with the period left the outside logic
+       281, 311 and 250 ps in the first limits. The cluster outside the
+       block is the same in both grades and still takes 320, 355 and
+       285 ps. A stream input built to take 344 ps inside the block would
+       then need 320 + 344 = 664 ps of a 625 ps cycle.
+     - serious
+     - The grade's limits keep 320, 355 and 285 ps. At 625 ps release
+       1.0's port slacks (run 12) come to about +19 ps on the stream inputs
+       and +43 ps on stream_ready.
+     - sign-off's port budgets and setup at SS on ``wga_top_1g6``
+     - passed: budgets as specified, stream inputs +35.5 ps at SS (run 16)
+   * - G2
+     - An added register fitted neither the outline nor the stage band.
+       Release 1.1 fills the tile to 71.0% and the control strip to 67.6%.
+       A register across the prepare stage of all four lanes (80 scan
+       flops, about 29 um\ :sup:`2`) costs about 1.2 points of tile
+       utilization. Halving a stage of about 550 ps leaves two stages of
+       about 275 ps, far outside the 125 ps band below the 568 ps
+       regeneration stages.
+     - serious
+     - Work moves between the existing registers first, then cell choice
+       follows. A register would come last, where neither closes a stage,
+       and its area and spread would be measured at placement first. Every
+       stage met 625 ps at placement, so no register was added (run 14).
+     - stage delay check (spread at most 125 ps, no stage above 575 ps)
+       and floorplan check on the grade's routed tile
+     - passed: spread 107.4 ps, tile 71.2% (run 16)
+   * - G3
+     - The first plan counted on about 2,800 SLVT cells in each tile, the
+       whole 25% share, and missed the roughly 1,320 that the release tile
+       already puts on the same stages.
+     - serious
+     - Only the part of the share still free, about 1,480 cells a tile, is
+       budgeted. Cells on paths with slack at 625 ps go back to LVT, and
+       moving work between registers comes before SLVT. The recovery pass
+       left the tile at 11.6% and the top at 14.4% in the flow (run 14).
+     - SLVT share check on both grade levels
+     - passed: tile 11.6%, top 14.4% (run 16)
+   * - G4
+     - The first ceiling of 118 mW would raise the top's drop at 50 um
+       bumps from 1.641% (94.43 mW) to about 2.05%, beyond its 2.0%
+       share.
+     - moderate
+     - The power goals are 7.7 mW for the tile and 112 mW for the top,
+       about 4% more energy per accumulate than release 1.1, at which the
+       drop at 50 um bumps would be about 1.95%.
+     - sign-off's power goals, and the IR check at 50 um bumps on
+       ``wga_top_1g6``
+     - passed: 101.1 mW, VDD 1.87% at 50 um bumps (run 16)
+   * - G5
+     - The two grades had the same macro names, outline, pins and ID, so a
+       die at 1.6 GHz could link the 1.4 GHz views and still pass every
+       link and register check.
+     - moderate
+     - Each hand-off view of the grade (GDS, LEF, Liberty, netlists)
+       carries the macro name ``wga_tile_1g6`` or ``wga_top_1g6``. The RTL
+       and testbench modules keep the names ``wga_tile`` and ``wga_top``.
+       The ID keeps 0x5747_0204, since its version field names the register
+       map and the grades share one map. *Catamarca-WGA ports and
+       registers* states this in section Speed grades.
+     - hand-off read-back of the grade's views by their names, and the
+       check that the grade's LEF matches the 1.4 GHz LEF in size and in
+       every pin's name, layer and shape
+     - passed: read-back and LEF match (run 16)

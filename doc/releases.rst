@@ -1,0 +1,264 @@
+Catamarca-WGA releases
+======================
+
+Every release of Catamarca-WGA builds from this repository. This page tells
+what each release holds, how it was signed off, and what is known to be
+weak in it. The README gives the current figures of both speed grades.
+
+Release 1.2: the 1.6 GHz grade
+------------------------------
+
+Release 1.2 is release 1.1 closed at core_clk 625 ps (1.6 GHz) on the same
+tile and block outlines and pins, as the levels ``wga_tile_1g6`` and
+``wga_top_1g6``. It has no RTL change of its own. Its sources are a copy of
+the release sources with release 1.1's patches and then the grade's
+(``grade_1g6/*.patch``) applied under ``build/1g6/src``, and the copy's own
+Makefile builds both levels into ``build/1g6``. The grade's patches set the
+period in the constraints and design files, hold the 1.4 GHz tile outline
+and control strip in the floorplans, repair setup at 30 and 25 ps instead of
+75 and 70, end the global-route repair with a power recovery pass, and
+rename the macros in the hand-off views. Section Release 1.2 of
+*Catamarca-WGA plan* gives the budgets and the closure, and runs 14 to 16
+record it.
+
+One run of ``make signoff`` from a clean checkout of commit 283b93c
+gave SIGNOFF PASS for the tile, the release 1.1 top and both levels of the
+grade, every project check passed on the grade's databases, the bump-fed IR
+drop and the hand-off read-back included, and ``signoff run --release``
+passed on both grade levels (run 16). The same run rebuilt the release 1.0
+and 1.1 databases from their unchanged sources. Their final DEF, netlist
+and SPEF came out byte for byte as built from v1.1, and their GDS differ
+only in header dates (run 16).
+The release is tagged ``v1.2``. It differs from 283b93c in the run
+records, the documents and the folders that ``make lef-views-1g6`` makes
+before it builds the LEF abstracts alone, as CI does. ``make signoff`` builds
+the whole hand-off first and does not take that step.
+
+Release 1.1: the non-finite slice count
+---------------------------------------
+
+Release 1.1 is signed off. It adds the register NONFINITE (0x0014), a count
+of the drained slices that held an infinity or a NaN, and ID version 0x02,
+as an ECO on the routed top of release 1.0 (``eco/``). One run of
+``make signoff`` from a clean checkout of commit afe16a9 gave SIGNOFF PASS
+for the tile, the release 1.0 top and the release 1.1 top, every project
+check passed on the release 1.1 database, and ``signoff run --release``
+passed on the tile and the release 1.1 top (run 13). The release is tagged
+``v1.1``. It differs from afe16a9 only in the run records and their
+recorded figures, the documents and the ``make images-eco`` target, none of
+which the build reads.
+
+Release 1.0
+-----------
+
+Release 1.0 is signed off. Both levels give SIGNOFF PASS on the design of
+commit c922c35, in the recorded run of ``make signoff`` from a clean checkout
+and in ``signoff run --release`` (run 12), and every project check passes on
+the same routed databases. The release is tagged ``v1.0``. It differs from
+c922c35 only in the run records and their recorded figures, the documents
+(``doc/``, the README and ``tools/README.rst``) and the ``make release``
+target, none of which the build reads.
+
+The release 1.0 RTL is frozen at commit c8c29b3, its last change, which
+split the fan-out of the regeneration pipelines' match registers and of the
+logits' sign bits. None has been made since. Release 1.1 leaves the release
+1.0 RTL, constraints and layout scripts as they are, so that make still
+rebuilds the release 1.0 databases. Its RTL, testbench, model, cases and
+check changes are patches in ``eco/`` that make applies to a copy under
+``build/eco/src``, and ``make route-eco`` runs the ECO stage on the release
+1.0 routed top.
+
+Figures of releases 1.0 and 1.1
+-------------------------------
+
+Release 1.0 figures come from run 12, made by ``make signoff`` from a clean
+checkout of commit c922c35. Release 1.1 figures come from run 13, made by
+``make signoff`` from a clean checkout of commit afe16a9. Where the two
+releases share a figure (the tile, the outline) it is given once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 29 29
+
+   * - Target
+     - Limit
+     - Release 1.0 (run 12)
+     - Release 1.1 (run 13)
+   * - core_clk setup at SS, 5% OCV, 25 ps uncertainty
+     - 714 ps, slack >= 0
+     - tile +58.0 ps, top +88.6 ps (sign-off); flat +72.7 ps
+     - top +89.1 ps (sign-off); flat +72.7 ps
+   * - Hold at SS and FF, 8 ps uncertainty
+     - slack >= 0
+     - tile +10.8 ps, top +10.6 ps (FF); flat +10.8 ps (FF)
+     - top +10.8 ps (FF); flat +10.8 ps (FF)
+   * - Record rate
+     - one record per 4 cycles
+     - 4.000 cycles (bench workload)
+     - 4.000 cycles
+   * - Latency, last beat to first drain word
+     - at most 32 cycles, identical
+     - 22 cycles, every chunk
+     - 22 cycles, every chunk
+   * - Stage balance, regeneration and lanes, routed at SS
+     - spread <= 143 ps
+     - 123.2 ps (slowest 588.7 ps, fastest 465.5 ps)
+     - 123.2 ps
+   * - Register fan-out after routing
+     - <= 24 flop loads
+     - 24 at both levels
+     - 24, the new reset leaves included
+   * - core_clk skew across the hierarchy
+     - 120 ps
+     - 34.8 SS, 26.3 FF ps flat; adjacent tiles <= 0.9 ps
+     - 34.5 SS, 26.0 FF ps flat; adjacent tiles <= 0.9 ps
+   * - SLVT share
+     - <= 25% of cells
+     - tile 11.8%, top 6.8%
+     - top 6.9%
+   * - Utilization
+     - tile 70%, top control strip 66%
+     - tile 71.0%, control strip 67.1%
+     - control strip 67.6%
+   * - Outline (goals at RTL freeze)
+     - tile <= 2,620 um2, top <= 45,500 um2
+     - tile 41.634 x 62.640 um (2,608 um2), top 224.532 x 201.690 um
+       (45,286 um2)
+     - unchanged (frozen check)
+   * - Placed cells
+     - about 320,000 (specification's estimate)
+     - 161,704 (12 x 11,189 + 27,436), with LANES at 4, the top
+       of its range; see *Catamarca-WGA plan*
+     - 161,908 (the top's own 27,640)
+   * - Static IR drop (typical, workload)
+     - tile 1.0%, top 2.0%
+     - tile 0.25%, top 0.42% with ideal feeds over the top pins;
+       top 1.66% fed at 50 um bumps
+     - top 0.43% ideal; top 1.64% (VDD) and 1.52% (VSS)
+       fed at 50 um bumps
+   * - Coverage, all bench runs
+     - 90% of lines and branches
+     - tile 100% and 100%, top 100% and 100%
+     - top 100% and 100%
+   * - Mutants caught
+     - sign-off's bars
+     - tile 30 of 30 and 20 of 20 (control), top 30 of 30 and
+       16 of 20
+     - top 30 of 30 and 16 of 20
+   * - Scan chains
+     - 4 per tile, 16 at the top, first bit on the first shift edge
+     - every chain traced and shifted, lengths equal to the synthesized
+       flop counts (scan shift simulation)
+     - chain 12 has 1,270 flops (+36), chain 13 1,233 (+2); all shifted
+   * - Layers
+     - tiles M1-M6, top M1-M7, power M8-M9
+     - as required (sign-off routing check)
+     - as required
+   * - ECO size against its goals
+     - added <= 352, removed <= 130, rerouted <= 900, moved 0
+     - n/a
+     - 322 added, 118 removed, 747 nets rerouted, 0 moved
+   * - Router and DRC violations
+     - 0
+     - 0 at both levels
+     - 0
+
+Closed in releases 1.0 and 1.1
+------------------------------
+
+- Release 1.1 (issue of the non-finite slice count): the specification of
+  NONFINITE and of the ID version of each release, the plan of the new
+  logic, the design review's rows E1 to E5, the RTL, model, cases,
+  testbench and four-state check changes as patches in ``eco/``, the
+  scripted ECO stage on the release 1.0 routed top, equivalence of the ECO
+  netlist with the patched RTL, sign-off of the ECO top with its frozen
+  table and goals, every project check on the ECO database, and the ECO
+  top's hand-off views (``make handoff-eco``).
+- The specification (``doc/``), the bit-exact reference model and its
+  cases, the full RTL (frozen), and the testbench with the throughput and
+  latency figures, a tile driven alone and the sequencer's counters near
+  their wrap.
+- Constraints for both modes, synthesis, floorplans at the outline of RTL
+  freeze, power grids, scan chains with their shift simulation, clock trees,
+  routing and GDS at both levels.
+- Equivalence of both levels' final netlists with their RTL, and sign-off
+  of both levels (SIGNOFF PASS in the recorded run and in the release run).
+- The project's own checks on the routed databases: stage delay (routed,
+  extracted, SS), fan-out, floorplan and scan, SLVT share, the four-state
+  reset check on the RTL and on the synthesized and routed netlists, flat
+  timing in both modes at SS and FF, and the scan shift simulation.
+- The hand-off views of both levels (``make handoff``), read back in the
+  layout tool and the timer, the per-stage delay table
+  (``runs/stage_delay.txt``), the fan-out report (``runs/fanout.txt``) and
+  the integration notes (*Catamarca-WGA integration notes*).
+
+Known weaknesses
+----------------
+
+Release 1.2:
+
+- At the top's power goal of 112 mW the bump-fed drop would scale to about
+  2.07% on VDD, over the top's 2.0% share. The goal was set from release
+  1.1's 1.64% at 94.4 mW, and the grade's layout drops 1.87% at its 101.1 mW
+  (run 16), so the share holds at the measured workload but not at the
+  goal itself.
+- The margin and aim trials of run 14 ran on the tile alone, and the top
+  took the tile's margins without trials of its own.
+- The grade tile's hold at FF in sign-off is +8.9 ps, below release 1.1's
+  +10.8 ps. Flat timing across the hierarchy reads +11.5 ps.
+- The grade's RTL is release 1.1's, and its benches run through sign-off in
+  Verilator at 625 ps and in the four-state reset check. The runs of
+  ``make bench-rtl`` in the four-state simulator, with random start states,
+  are not repeated for the grade, since ``tb/run.sh`` runs the release 1.0
+  sources at the root.
+- The grade's hand-off first writes its views under the database names in
+  ``build/1g6/handoff/work/`` and then renames them. Those copies are no
+  hand-off views, and only the renamed ones are read back.
+- The four control mutants of release 1.1's top survive in the grade too.
+
+Releases 1.0 and 1.1:
+
+- Release 1.1: five mutants of the count's upper half, which only 65,536
+  counted slices reach from the ports, survive where sign-off's draw lands
+  on them. The bench tests the count's carries on its own copy of the
+  count module, as for RECORDS and CHUNKS. Sign-off's own draw passes the
+  bars, but two of five other seeds tried on the patched sources missed the
+  26 of 30 bar, one of them by a survivor in the count and one as release
+  1.0 does.
+- Release 1.1: repair buffered the transport net with a chain of five
+  buffers at the drain strip's west edge and one in the control strip, so
+  one BUFx2 drives the 214 um wire (132 ps slew at SS). It meets timing by
+  291.6 ps, but one strong driver would do.
+- The top's sign-off IR figure feeds the grid ideally over all of its M9
+  pin shapes. Fed at a 50 um bump pitch it drops 1.66%, within the 2.0%
+  share, but at 60 um it exceeds it (run 09 layout); the chip's bumps must
+  meet section Power of *Catamarca-WGA integration notes*. The bump model has ideal bumps and no
+  package, and electromigration is not judged, since the kit's LEF gives no
+  current limits.
+- The sign-off DRC at the top samples 97 of 483 windows.
+- Sign-off times the tiles at the top through their timing views. Flat
+  timing of the whole hierarchy reads the top's setup 15.9 ps lower
+  (+72.7 ps against +88.6 ps), still met, and the flat timing check judges
+  it.
+- The east 10 um of the top has no VDD strap on M9, since the outline ends
+  before the next one, and is fed on VDD through M8 alone.
+- ASAP7 has one set of extraction rules, so the SS and FF parasitics of
+  sign-off and of the hand-off are the same extraction.
+- The sequencer's RECORDS and CHUNKS carries into their upper halves are
+  tested on a copy of the sequencer in the bench, preloaded near the wrap,
+  not inside the design under sign-off, which forbids a bench to reach
+  into it. Sign-off's mutant of the CHUNKS upper half (wga_sequencer.sv:280)
+  survives within the bars.
+- The top's drain count mutants of tile columns 0 and 1 (wga_tile.sv:68,
+  75, 78) survive within the bars. They are equivalent at the top's ports:
+  column 0's drain_in is tied to 0 and each column passes on only 48 words,
+  so a drain of column 0 that stops after 16 to 65 shifts, or of column 1
+  after 32 to 65, changes only invalid zero words or state that no later
+  column takes, and stream_ready keeps swaps at least 68 edges apart. The
+  tile alone catches them as mutants of the tile.
+- The scan shift simulation has no timing, and the four-state checks no
+  timing or metastability.
+- The bench's Verilator build runs without C++ optimization, because the
+  optimized build took 33 minutes.
+- The tile's timing view for the top is written from the flow's
+  extraction, which reads 11% more wire capacitance than sign-off's.
