@@ -173,12 +173,16 @@ FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
 FLAT_SKEW_LIMIT ?= 120
 FLAT_BOUNDARY_SKEW_LIMIT ?= 40
+# The timer of each corner and mode's session, which tools/tools.mk sets;
+# without it the check times in OpenSTA.
+FLAT_TIMER ?=
 .PHONY: check-flat-timing
 check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF)
 	@$(call run_check,flat_timing,\
 	  FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
 	  FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_MODES="$(FLAT_MODES)" FLAT_THREADS=$(THREADS) FLAT_LOG_DIR=$(CHECKS) \
+	  FLAT_TIMER="$(FLAT_TIMER)" \
 	  FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_BOUNDARY_SKEW_LIMIT=$(FLAT_BOUNDARY_SKEW_LIMIT) \
 	  $(CHECK_STA) checks/flat_timing.tcl)
 

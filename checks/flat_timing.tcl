@@ -188,7 +188,10 @@ foreach mode $modes {
     set ::env(FLAT_CORNER) $corner
     set ::env(FLAT_MODE) $mode
     set ::env(FLAT_SDC) $sdc
-    set command [list sta -no_init -no_splash -threads [env_or FLAT_THREADS 4] -exit [info script]]
+    # The timer runs this script again as one session a corner and mode:
+    # FLAT_TIMER names its command line, and OpenSTA stands in without it.
+    set command [list {*}[env_or FLAT_TIMER "sta -no_init -no_splash"] -threads [env_or FLAT_THREADS 4] \
+      -exit [info script]]
     puts "flat_timing: timing $corner $mode"
     set started [clock seconds]
 
