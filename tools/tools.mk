@@ -16,6 +16,11 @@ synthesize = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_BLACKBOX="$(4)
 # Layout stage: $(call layout,SCRIPT)
 layout = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(1)
 
+# Timer of the flat timing check's sessions, one a corner and mode. laypnr
+# read release 1.3's 1.4 GHz layouts as OpenSTA did (run 21), hold within 0.1 ps and setup
+# 0.8 ps lower, in 6 s a session against 145 to 191 s.
+FLAT_TIMER := $(LAYPNR) -no_init -no_splash
+
 # Versions, for the stage stamps
 tool_versions := $(shell $(GATESYN) --version 2>/dev/null) $(shell $(LAYPNR) --version 2>/dev/null)
 
