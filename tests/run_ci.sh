@@ -7,8 +7,11 @@ cd "$(dirname "$0")/.."
 # that must pass before it starts. Steps start in the order of the rows, so
 # the long chains stand high, and every prerequisite stands above the steps
 # that need it. Sign-off takes as many jobs as it has cores, so the two
-# longest bench runs get 8; the tools of the other steps run on make's
-# THREADS, 4. On 15 cores, runs of 4 and 8 leave 3 to make and the shells.
+# longest bench runs get 7. The tools of the other steps run on make's
+# THREADS, 4, which fixes their results whatever the cores: the layouts get
+# 4 cores, and the checks, drops, early sign-off and equivalence proofs,
+# which spend most of their time on one, get 3. On 15 cores the widths then
+# pack as 4, 4, 4 and 3, or 7, 4 and 3.
 step_rows='
 model-test          1  -
 lint                1  -
@@ -22,54 +25,54 @@ route-tile-r13      4  sources-r13
 route-tile-1g6-r13  4  sources-1g6-r13
 route-top-r13       4  route-tile-r13
 route-top-1g6-r13   4  route-tile-1g6-r13
-ir-landings-r13     4  route-top-r13
-ir-landings-1g6-r13 4  route-top-1g6-r13
-bench-eco           8  eco-sources
+ir-landings-r13     3  route-top-r13
+ir-landings-1g6-r13 3  route-top-1g6-r13
+bench-eco           7  eco-sources
 route-top           4  route-tile
 route-top-1g6       4  route-tile-1g6
 route-eco           4  route-tile route-top eco-sources
-checks-eco          4  route-tile route-eco
-bench-top           8  -
-checks-1g6          4  route-tile-1g6 route-top-1g6
-check-flat-timing   4  route-tile route-top
+checks-eco          3  route-tile route-eco
+bench-top           7  -
+checks-1g6          3  route-tile-1g6 route-top-1g6
+check-flat-timing   3  route-tile route-top
 bench-tile          4  -
 bench-1g6           4  grade-sources
 bench-rtl           4  -
-equiv-tile          4  route-tile
-equiv-top           4  route-top
-equiv-eco           4  route-eco
-equiv-tile-1g6      4  route-tile-1g6
-equiv-top-1g6       4  route-top-1g6
-early-tile          4  route-tile
-early-top           4  route-top
-early-eco           4  route-eco
-early-tile-1g6      4  route-tile-1g6
-early-top-1g6       4  route-top-1g6
-check-xprop         4  route-tile route-top
-check-scan-shift    4  route-tile route-top
-check-stage-delay   4  route-tile route-top
-check-fanout        4  route-tile route-top
-check-floorplan     4  route-tile route-top
-check-vt-share      4  route-tile route-top
-check-lef-1g6       4  route-eco route-tile-1g6 route-top-1g6
+equiv-tile          3  route-tile
+equiv-top           3  route-top
+equiv-eco           3  route-eco
+equiv-tile-1g6      3  route-tile-1g6
+equiv-top-1g6       3  route-top-1g6
+early-tile          3  route-tile
+early-top           3  route-top
+early-eco           3  route-eco
+early-tile-1g6      3  route-tile-1g6
+early-top-1g6       3  route-top-1g6
+check-xprop         3  route-tile route-top
+check-scan-shift    3  route-tile route-top
+check-stage-delay   3  route-tile route-top
+check-fanout        3  route-tile route-top
+check-floorplan     3  route-tile route-top
+check-vt-share      3  route-tile route-top
+check-lef-1g6       3  route-eco route-tile-1g6 route-top-1g6
 check-lef-faults-1g6 1 check-lef-1g6
-checks-r13          4  route-tile-r13 route-top-r13
-checks-1g6-r13      4  route-tile-1g6-r13 route-top-1g6-r13
+checks-r13          3  route-tile-r13 route-top-r13
+checks-1g6-r13      3  route-tile-1g6-r13 route-top-1g6-r13
 em-tile-r13         1  ir-landings-r13
 em-tile-1g6-r13     1  ir-landings-1g6-r13
-equiv-tile-r13      4  route-tile-r13
-equiv-top-r13       4  route-top-r13
-equiv-tile-1g6-r13  4  route-tile-1g6-r13
-equiv-top-1g6-r13   4  route-top-1g6-r13
-early-tile-r13      4  route-tile-r13
-early-top-r13       4  route-top-r13
-early-tile-1g6-r13  4  route-tile-1g6-r13
-early-top-1g6-r13   4  route-top-1g6-r13
+equiv-tile-r13      3  route-tile-r13
+equiv-top-r13       3  route-top-r13
+equiv-tile-1g6-r13  3  route-tile-1g6-r13
+equiv-top-1g6-r13   3  route-top-1g6-r13
+early-tile-r13      3  route-tile-r13
+early-top-r13       3  route-top-r13
+early-tile-1g6-r13  3  route-tile-1g6-r13
+early-top-1g6-r13   3  route-top-1g6-r13
 bench-r13           4  sources-r13
 bench-1g6-r13       4  sources-1g6-r13
-check-lef-r13       4  route-eco route-top-r13
-check-lef-1g6-r13   4  route-eco route-top-1g6-r13
-check-lef-grades-r13 4 check-lef-r13 check-lef-1g6-r13
+check-lef-r13       3  route-eco route-top-r13
+check-lef-1g6-r13   3  route-eco route-top-1g6-r13
+check-lef-grades-r13 3 check-lef-r13 check-lef-1g6-r13
 '
 
 declare -A cores needs state
