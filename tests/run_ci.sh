@@ -9,8 +9,9 @@ cd "$(dirname "$0")/.."
 # that need it. Sign-off takes as many jobs as it has cores, so the two
 # longest bench runs get 7. The tools of the other steps run on make's
 # THREADS, 4, which fixes their results whatever the cores: the layouts get
-# 4 cores, and the checks, drops, early sign-off and equivalence proofs,
-# which spend most of their time on one, get 3. On 15 cores the widths then
+# 4 cores, and the checks, drops, early sign-off and equivalence proofs get
+# 3 (a tile's drop kept 1.8 cores busy on average, and the top's early
+# sign-off 3.2, in run 21). On 15 cores the widths then
 # pack as 4, 4, 4 and 3, or 7, 4 and 3.
 step_rows='
 model-test          1  -
