@@ -405,7 +405,7 @@ and are sound.
        stack, and the tile is placed and routed again.
      - the EM check on both grades' tiles (``make em-tile-r13``,
        ``make em-tile-1g6-r13``)
-     - open: run 20 reads 1.81 (1.4 GHz, one M2 segment) and 2.59
+     - open: runs 20 and 22 read 1.81 (1.4 GHz, one M2 segment) and 2.59
        MA/cm\ :sup:`2` (1.6 GHz, M2 rails under the largest clock buffers).
        V2 to V4 fell to 0.90 and 1.03
    * - R2
@@ -421,9 +421,9 @@ and are sound.
      - the EM check and the bump-fed drop at the ceiling on both tops. Up
        to three grid designs are tried, and a top that still fails stays
        in as a listed miss with its figures.
-     - open: three designs tried (run 19); run 20 reads 2.84 and 3.44
+     - open: three designs tried (run 19); run 22 reads 2.84 and 3.39
        MA/cm\ :sup:`2` on M2, 2.62 and 2.97 on M7 and 2.04 and 2.33 on
-       M8, a listed miss. The drop at the ceiling is 0.829% and 0.931%
+       M8, a listed miss. The drop at the ceiling is 0.829% and 0.935%
    * - R3
      - A free choice of metal thickness let the verdict be fitted. One M5
        strap read 2.0 MA/cm\ :sup:`2` with bulk copper (36 nm) and 1.55
@@ -479,4 +479,4 @@ and are sound.
        131.65 mW. Fed at bumps at that power, the release 1.1 top drops
        2.040% on VDD and the release 1.2 top 2.357%, over the 2.0% share.
      - open: the power goals pass in sign-off and the drop at the bumps
-       passes (run 20); the EM check fails (R1, R2)
+       passes (runs 20 and 22); the EM check fails (R1, R2)

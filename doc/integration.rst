@@ -137,6 +137,13 @@ grid), and the power, drop and current figures are taken over the
 workload's stream. Take the views from ``make handoff-r13`` (1.4 GHz) or
 ``make handoff-1g6-r13`` (1.6 GHz).
 
+Release 1.3.1 changes only the inside of the 1.6 GHz top, laid out again
+with hold repaired to 10 ps instead of 16 so that its control strip holds
+fewer hold buffers (run 21). Its pins, outline, grid and supply pins are
+release 1.3's, and the LEF match checks hold them so (run 22). Its timing
+views differ from release 1.3's by the new layout's delays: the top reads
+setup +39.9 ps and hold +10.0 ps at sign-off, against +29.7 and +13.4.
+
 Every earlier figure of power in these notes is an average over the whole
 workload run, about 1,050 ns, of which the stream of 208 records fills about
 600 ns while reset and the register reads fill the rest. Over the stream
@@ -173,7 +180,7 @@ Releases 1.1 and 1.2 meet the share only at the whole-run power. Size your
 die's supply for the stream, and take release 1.3 if you need the share
 met at it.
 
-.. list-table:: Figures of release 1.3 (run 20)
+.. list-table:: Figures of release 1.3.1 (run 22)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -184,7 +191,7 @@ met at it.
    * - Setup at SS, hold at FF, top (sign-off)
      - slack >= 0
      - +87.1 ps, +13.2 ps
-     - +29.7 ps, +13.4 ps
+     - +39.9 ps, +10.0 ps
    * - Power over the stream, typical, tile and top
      - 8.3 and 123 / 9.5 and 140 mW
      - 8.00 mW, 118.7 mW
@@ -192,7 +199,7 @@ met at it.
    * - Drop at 50 um bumps at the ceiling, VDD and VSS
      - 2.0%
      - 0.829%, 0.743%
-     - 0.931%, 0.829%
+     - 0.935%, 0.830%
    * - Drop of a tile at its landings at the ceiling, VDD and VSS
      - 1.0%
      - 0.107%, 0.118%
@@ -200,7 +207,7 @@ met at it.
    * - Worst supply current density at the ceiling, tile and top
      - 1.8 MA/cm\ :sup:`2`
      - 1.81 (M2), 2.84 (M2); M7 2.62, M8 2.04
-     - 2.59 (M2), 3.44 (M2); M7 2.97, M8 2.33
+     - 2.59 (M2), 3.39 (M2); M7 2.97, M8 2.33
 
 The drop at the bumps falls from 2.04% to 0.83% at 1.4 GHz, since the M8
 and M9 straps now sit on the 50 um bump array and each bump lands on a

@@ -5,6 +5,49 @@ Every release of Catamarca-WGA builds from this repository. This page tells
 what each release holds, how it was signed off, and what is known to be
 weak in it. The README gives the current figures of both speed grades.
 
+Release 1.3.1: the 1.6 GHz top's control strip
+-----------------------------------------------
+
+Release 1.3 went out with one own check failed beside EM: the 1.6 GHz top
+filled its control strip to 68.4%, over the floorplan check's 66% within 2
+points (run 20). Run 21 traced the added area to release 1.3's tree,
+bounded to 12 fF a cell, and to repair and hold buffers in the strip, after
+release 1.3's straps took a third of M7's routing resource; of five
+layouts of the top, hold repair to 10 ps instead of 16 ps after the tree
+and after global routing removes the cause that may go: it placed 842 hold
+buffers where 16 ps placed 1,741, and 613 of them in the strip where 16 ps
+placed 1,491. Release 1.3.1 takes it for the 1.6 GHz top
+(``r13/grade_1g6/hold.patch``). The 1.4 GHz grade and the 1.6 GHz tile are
+unchanged, and a clean rebuild gave their figures again to the last digit.
+
+Release 1.3.1 also times the flat timing check's sessions in the layout
+tool (6 to 13 s a session against 145 to 191 s in OpenSTA, with the same
+hold and skew figures within 0.1 ps and setup up to 0.8 ps lower, run 21),
+and pins CI's checks, drops, early sign-off and proofs to 3 cores and its
+two long bench runs to 7.
+
+One run of ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of commit 9852985 (run 22) gave:
+
+- SIGNOFF PASS for all four levels, each within its power ceiling over the
+  stream; the 1.6 GHz top at setup +39.9 ps, hold +10.0 ps and 135.06 mW;
+- every own check passing on all four levels but the EM check: the 1.6 GHz
+  top's control strip reads 67.3%, its SLVT share 16.6%, its stage spread
+  103.5 ps and its flat setup and hold +26.3 and +10.0 ps;
+- the drop at 50 um bumps at the ceilings of 0.829% (1.4 GHz) and 0.935%
+  (1.6 GHz) on VDD, against the top's 2.0% share, and each tile's drop at
+  its landings 0.107% and 0.144%, against 1.0%;
+- the hand-off views of both grades read back, and the LEF match of every
+  signal pin against release 1.1 and between the grades;
+- the EM check's fault cases, 9 of 9 as expected, and the EM check itself
+  failing on all four levels, as in release 1.3; at the 1.6 GHz top the
+  worst M2 element reads 3.39 MA/cm\ :sup:`2` (3.44 in run 20) and the
+  worst V1 cut 2.86 (2.56), and M7 and M8 are unchanged.
+
+``signoff run --release`` then passed the release bars on all four levels
+(run 22). The release is tagged ``v1.3.1`` with the EM misses listed in
+``signoff/pending``.
+
 Release 1.3: supply grids for electromigration
 ----------------------------------------------
 
@@ -128,17 +171,22 @@ and M8 next to the bumps, where the kit's M8 and M9 width and spacing rules
 leave each net at most a third of the area. ``signoff/pending`` lists each
 miss with its figure.
 
-Known weaknesses of release 1.3:
+Known weaknesses of release 1.3 and 1.3.1:
 
 - The EM check fails on all four levels, as above. The densities are
   estimates on assumed process data, since the kit gives no current limits.
-- The 1.6 GHz top's control strip is filled to 68.4%, over the floorplan
-  check's 68.0%.
+- In release 1.3, the 1.6 GHz top's control strip was filled to 68.4%,
+  over the floorplan check's 68.0% (run 20); release 1.3.1 fills it to
+  67.3% (run 22), 1.3 points from the bound.
 - The top's clock trunk moved off the stacks delays tile r2_c2's branch:
   flat skew between r2_c1 and r2_c2, and between r2_c2 and r2_c3, reads
-  about 8.4 ps in both grades, against 0.9 ps or less in release 1.1 (run 13). It is
-  within the 40 ps limit, and the flat skew of the whole hierarchy reads
-  35.7 ps (1.4 GHz) and 46.5 ps (1.6 GHz) against 120 ps (run 20).
+  7.7 to 8.5 ps in both grades, against 0.9 ps or less in release 1.1
+  (run 13). After legalization the trunk buffers of row r2 stand 2.7 um
+  east of row r1's (``clock_half_r2_east`` at x = 148.23 um against
+  145.53, ``clock_row_r2`` at 102.33 against 99.63), a likely share of the
+  cause that was not measured apart. The skew is within the 40 ps limit,
+  and the flat skew of the whole hierarchy reads 35.7 ps (1.4 GHz) and
+  46.5 ps (1.6 GHz) against 120 ps (run 22).
 - The top's clock nets are screened at 2 C V f against the DC limit, and
   most exceed it. They are listed, not judged.
 - The 1.6 GHz tile's clock leaves of at most 16 sinks were tried only at

@@ -89,20 +89,20 @@ wga_top_1g6,timed_endpoints,18866
 wga_top_1g6,wire_length_um,159895
 wga_top_1g6_r13,bench_chunk_latency_cycles,22
 wga_top_1g6_r13,bench_record_cycles,4
-wga_top_1g6_r13,cell_area_um2,3862.27
+wga_top_1g6_r13,cell_area_um2,3797.27
 wga_top_1g6_r13,chunk_latency_spread_cycles,0
 wga_top_1g6_r13,core_area_um2,44369.9
 wga_top_1g6_r13,die_area_um2,45285.9
 wga_top_1g6_r13,excepted_endpoints,4387
 wga_top_1g6_r13,exceptions,11
-wga_top_1g6_r13,hold_slack_ns,0.013354
+wga_top_1g6_r13,hold_slack_ns,0.009983
 wga_top_1g6_r13,max_delays_ns,10.625
 wga_top_1g6_r13,period_ns,0.625
-wga_top_1g6_r13,power_mw,135.069
-wga_top_1g6_r13,setup_slack_ns,0.029704
+wga_top_1g6_r13,power_mw,135.06
+wga_top_1g6_r13,setup_slack_ns,0.039914
 wga_top_1g6_r13,synth_cells,20586
 wga_top_1g6_r13,timed_endpoints,18866
-wga_top_1g6_r13,wire_length_um,160721
+wga_top_1g6_r13,wire_length_um,160181
 wga_top_eco,bench_chunk_latency_cycles,22
 wga_top_eco,bench_record_cycles,4
 wga_top_eco,cell_area_um2,3822.5
