@@ -212,6 +212,27 @@ to save time: ``make release-r13`` once the 1.4 GHz top was recorded
 The release bars judge sign-off's items only; the EM checks stay failed as
 above.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 9852985 with an empty HOME ran 60
+steps in 44 min 24 s on 15 cores, the first 13 minutes beside the 1.6 GHz
+top's release-bar run: ``58 passed, 0 failed``, with the tiles' EM checks
+failed as listed in ``signoff/pending``. Run 21's plan of about 27 minutes
+assumed run 20's machine. Here the 1.4 GHz tile's drop at its landings
+took 588 s, against 171 s measured on that machine, and release 1.1's
+bench run 736 s. Each step's time by the cores it is pinned to adds to
+35,078 core-seconds, 39 minutes of all 15 cores, so no order of the steps
+brings CI near 30 minutes on this machine; only less work would. The
+longest steps::
+
+    ci: [12:17] bench-eco passed in 736 s
+    ci: [16:49] ir-landings-r13 passed in 588 s
+    ci: [26:21] bench-top passed in 572 s
+    ci: [19:02] ir-landings-1g6-r13 passed in 526 s
+    ci: [26:42] checks-1g6 passed in 460 s
+    ci: [40:23] checks-r13 passed in 445 s
+
 Layout picture
 --------------
 
