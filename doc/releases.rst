@@ -46,7 +46,11 @@ of commit 9852985 (run 22) gave:
 
 ``signoff run --release`` then passed the release bars on all four levels
 (run 22). The release is tagged ``v1.3.1`` with the EM misses listed in
-``signoff/pending``.
+``signoff/pending``. It differs from 9852985 only in the run records and
+their recorded figures, the layout picture of the 1.6 GHz top, the
+documents and ``signoff/pending``, which no longer lists the floorplan
+miss; the build reads none of these, and CI reads ``signoff/pending`` only
+to tell listed misses from failures.
 
 Release 1.3: supply grids for electromigration
 ----------------------------------------------
