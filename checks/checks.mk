@@ -245,6 +245,7 @@ IR_BUMP_CONFIG ?= $(BUILD)/ir_bumps/wga_top.bumps.toml
 IR_BUMP_OUT ?= $(BUILD)/so_bumps
 IR_BUMP_TILE_GDS ?= $(TILE)/6_final.gds
 IR_BUMP_CEILING_MW ?=
+IR_BUMP_REPLACE ?=
 IR_BUMP_CHECKS := grid,power,ir
 .PHONY: ir-bumps
 ir-bumps:
@@ -252,7 +253,7 @@ ir-bumps:
 	  python3 checks/ir_bumps.py config --def $(IR_BUMP_DEF) --pitch $(IR_BUMP_PITCH) --pad $(IR_BUMP_PAD) --base $(IR_BUMP_BASE) \
 	    $(if $(IR_BUMP_X0),--x0 $(IR_BUMP_X0)) $(if $(IR_BUMP_Y0),--y0 $(IR_BUMP_Y0)) \
 	    $(if $(IR_BUMP_TILE_REPORT),--macro-report $(IR_BUMP_TILE_REPORT) --macro-gds $(IR_BUMP_TILE_GDS)) \
-	    --out $(IR_BUMP_CONFIG) && \
+	    $(addprefix --replace ,$(IR_BUMP_REPLACE)) --out $(IR_BUMP_CONFIG) && \
 	  rm -f $(IR_BUMP_OUT)/report.json && \
 	  { signoff run $(IR_BUMP_CONFIG) --only $(IR_BUMP_CHECKS) --out $(IR_BUMP_OUT) -j $(THREADS) || true; } && \
 	  python3 checks/ir_bumps.py verdict --report $(IR_BUMP_OUT)/report.json \

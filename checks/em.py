@@ -409,7 +409,7 @@ def read_landings(args, tech, units):
     return landings
 
 
-def judge_landings(net, rows, landings, tech, scale, limit, units, problems):
+def judge_landings(net, rows, landings, tech, scale, limit, units, problems, landed=None):
     """Current into each landing: the sum over the rows that meet at the block's node nearest to it."""
     if not landings:
         problems.append(f"{net}: no landings of the top's vias on this block")
@@ -439,6 +439,8 @@ def judge_landings(net, rows, landings, tech, scale, limit, units, problems):
     amps = np.array(amps) * scale
     areas = np.array(areas)
     density = amps / (areas / units ** 2 * 1e-8) / 1e6
+    if landed is not None:
+        landed += [(net, x / units, y / units, float(a)) for (_, x, y, _, _, _), a in zip(landings, amps)]
     worst = int(density.argmax())
     _, x, y, count, area, size = landings[worst]
     line = {"elements": len(landings), "from_um": [x / units, y / units], "to_um": [x / units, y / units],
@@ -606,7 +608,7 @@ def summary(rows, density, amps, limit, units, section_of):
             "over": int((density > limit).sum())}
 
 
-def judge_net(net, rows, supply, layout, thickness, scale, limit, problems):
+def judge_net(net, rows, supply, layout, thickness, scale, limit, problems, dump=None):
     units, tech = layout["units"], layout["tech"]
     wires, vias, links = defaultdict(list), defaultdict(list), 0
     for row in rows:
@@ -676,6 +678,9 @@ def judge_net(net, rows, supply, layout, thickness, scale, limit, problems):
         with np.errstate(divide="ignore", invalid="ignore"):
             density = np.where(width > 0, amps / (width * 1e-4 * thickness[layer] * 1e-7) / 1e6, 0.0)
         table[layer] = summary(wires[layer], density, amps, limit, units, lambda i: f"{width[i]:.3f} um")
+        if dump is not None:
+            dump += [(net, layer, wires[layer][i], amps[i], density[i], f"{width[i]:.3f} um")
+                     for i in np.flatnonzero(density > dump.fraction * limit)]
 
     # Judge the vias
     for cut in sorted(vias, key=lambda name: int(re.sub(r"\D", "", name) or 0)):
@@ -697,12 +702,30 @@ def judge_net(net, rows, supply, layout, thickness, scale, limit, problems):
             density = np.where(areas > 0, amps / (areas / units ** 2 * 1e-8) / 1e6, 0.0)
         table[cut] = summary(vias[cut], density, amps, limit, units, lambda i: f"{counts[i]} x " + "/".join(
             f"{w / units:.3f}x{h / units:.3f}" for w, h in sorted(sizes[i])) + " um")
+        if dump is not None:
+            dump += [(net, cut, vias[cut][i], amps[i], density[i], f"{counts[i]} cuts")
+                     for i in np.flatnonzero(density > dump.fraction * limit)]
 
     print(f"{'net':<4} {'layer':<10} {'elements':>8}  {'worst element (um)':<36} {'mA':>9}  {'section':<22} "
           f"{'MA/cm2':>7} {'margin':>7} {'result':<6} {'over':>6}")
     for layer, line in table.items():
         show_line(net, layer, line)
     return table, links
+
+
+class Elements(list):
+    """The judged elements above a fraction of the limit, for finding a miss's cause; no verdict reads them."""
+    fraction = 0.8
+
+
+def write_elements(path, elements, units, limit):
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    lines = [f"# elements at more than {Elements.fraction:g} of the limit of {limit:g} MA/cm2, at the ceiling",
+             "net\tlayer\tx0_um\ty0_um\tx1_um\ty1_um\tcurrent_ua\tsection\tdensity_ma_cm2"]
+    for net, layer, row, amps, density, section_ in sorted(elements, key=lambda e: -e[4]):
+        lines.append(f"{net}\t{layer}\t{row[1] / units:.4f}\t{row[2] / units:.4f}\t{row[4] / units:.4f}\t"
+                     f"{row[5] / units:.4f}\t{amps * 1e6:.3f}\t{section_}\t{density:.4f}")
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 def show_line(net, layer, line):
@@ -866,6 +889,8 @@ def run(args):
 
     # Judge each supply net
     problems, worst = [], None
+    dump = Elements() if args.elements else None
+    landed = [] if args.landing_currents else None
     record = {"name": args.name, "run": str(run_dir), "def": args.def_file, "limit_ma_cm2": limit, "scale": scale,
               "nets": {}}
     for net, supply in layout["supplies"].items():
@@ -877,13 +902,13 @@ def run(args):
             problems.append(f"{net}: {len(bad)} unparsed lines in {path}")
             for text in bad[:SHOWN]:
                 print(f"em: {net} unparsed {text}")
-        table, links = judge_net(net, rows, supply, layout, thickness, scale, limit, problems)
+        table, links = judge_net(net, rows, supply, layout, thickness, scale, limit, problems, dump)
         if args.landings:
-            landed = judge_landings(net, rows, landings.get(net, []), layout["tech"], scale, limit, layout["units"],
-                                    problems)
-            if landed:
-                table[landed[0]] = landed[1]
-                show_line(net, landed[0], landed[1])
+            line = judge_landings(net, rows, landings.get(net, []), layout["tech"], scale, limit, layout["units"],
+                                  problems, landed)
+            if line:
+                table[line[0]] = line[1]
+                show_line(net, line[0], line[1])
         record["nets"][net] = {"terminal_links": links, "layers": table}
         for layer, line in table.items():
             if line["over"]:
@@ -901,6 +926,12 @@ def run(args):
         missing, record["clock"] = clock_screen(args, layout, thickness, limit)
         if missing:
             problems.append(f"clock screen: {len(missing)} figures missing, first: {missing[0]}")
+    if dump is not None:
+        write_elements(args.elements, dump, layout["units"], limit)
+    if landed is not None:
+        Path(args.landing_currents).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.landing_currents).write_text("net\tx_um\ty_um\tcurrent_ua\n" + "".join(
+            f"{net}\t{x:.4f}\t{y:.4f}\t{amps * 1e6:.3f}\n" for net, x, y, amps in landed))
     if args.json:
         Path(args.json).parent.mkdir(parents=True, exist_ok=True)
         Path(args.json).write_text(json.dumps(record, indent=1) + "\n")
@@ -927,6 +958,8 @@ def main():
     parser.add_argument("--landings", help="the top's layout, whose vias land on this block's pins")
     parser.add_argument("--landing-instance", default="u_tile_r0_c0")
     parser.add_argument("--landing-layer", default="M6")
+    parser.add_argument("--elements", help="write every element above 0.8 of the limit to this table")
+    parser.add_argument("--landing-currents", help="write the current into each landing to this table")
     args = parser.parse_args()
     check = f"em_{args.name}"
     try:

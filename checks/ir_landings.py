@@ -37,7 +37,9 @@ def read_instances(def_path, macro):
     return {name: (int(x), int(y), orient) for name, x, y, orient in found}
 
 
-def write_config(args):
+def find_landings(args):
+    """{rail: sorted [(x, y, x0, y0, x1, y1)]}: each landing's centre and its overlap with the pin, in microns
+    relative to the macro, common to every instance, with the pins and the macro's size."""
     straps, die, units = read_straps(args.def_file, {args.strap_layer})
     pins, (width, height) = read_macro_pins(args.lef, args.macro)
     instances = read_instances(args.def_file, args.macro)
@@ -66,7 +68,8 @@ def write_config(args):
                     start = max(left, x - x0 - strap_width / 2)
                     end = min(right, x - x0 + strap_width / 2)
                     if start < end and low <= y0 + bottom and y0 + top <= high:
-                        points.add((round((start + end) / 2, 4), round((bottom + top) / 2, 4)))
+                        points.add((round((start + end) / 2, 4), round((bottom + top) / 2, 4),
+                                    round(start, 4), bottom, round(end, 4), top))
             landings.setdefault(rail, {})[name] = points
 
     # Every instance must see the same landings, so that one run stands for all
@@ -81,6 +84,11 @@ def write_config(args):
         if len(sets) > 1:
             print(f"ir_landings: note: the instances differ, so the run is fed only where all of them are")
         landings[rail] = sorted(common)
+    return landings, pins, (width, height)
+
+
+def write_config(args):
+    landings, _, _ = find_landings(args)
 
     # Write the configuration and its summary
     out = Path(args.out)
@@ -93,12 +101,87 @@ def write_config(args):
         "[power]",
     ]
     for rail in RAILS:
-        points = ", ".join(f'["{args.pin_layer}", {x:.4f}, {y:.4f}]' for x, y in landings[rail])
+        points = ", ".join(f'["{args.pin_layer}", {x:.4f}, {y:.4f}]' for x, y, *_ in landings[rail])
         lines.append(f"sources.{rail} = [{points}]")
     out.write_text("\n".join(lines) + "\n")
     summary = {"def": str(args.def_file), "macro": args.macro, "points": {rail: len(landings[rail]) for rail in RAILS}}
     Path(out.with_suffix(".json")).write_text(json.dumps(summary, indent=1) + "\n")
     print(f"ir_landings: wrote {out}")
+
+
+def landing_weights(path, landings):
+    """Each landing's share of its net's current in the tile's own run fed at the landings: {rail: [share]}."""
+    rows = [line.split("\t") for line in Path(path).read_text().splitlines()[1:] if line.strip()]
+    measured = {rail: [(float(x), float(y), float(ua)) for net, x, y, ua in rows if net == rail] for rail in RAILS}
+    shares = {}
+    for rail in RAILS:
+        if len(measured[rail]) != len(landings[rail]):
+            raise SystemExit(f"ir_landings: {path} gives {len(measured[rail])} {rail} landings, not "
+                             f"{len(landings[rail])}")
+        currents = []
+        for x, y, *_ in landings[rail]:
+            near = min(measured[rail], key=lambda m: (m[0] - x) ** 2 + (m[1] - y) ** 2)
+            if abs(near[0] - x) > 0.5 or abs(near[1] - y) > 0.5:
+                raise SystemExit(f"ir_landings: no {rail} landing of {path} within 0.5 um of ({x}, {y})")
+            currents.append(near[2])
+        total = sum(currents)
+        shares[rail] = [current / total for current in currents]
+    return shares
+
+
+def write_abstract(args):
+    """An analysis abstract and layout of the top, in which each tile draws its current where the top's straps
+    land on it. The solver ties all shapes of one pin of an instance to one node through ideal links and draws
+    the instance's current there, split evenly over the instance's pins of the net. So the abstract gives each
+    landing pins of its own, each pin holding one landing's shape, and as many pins to a landing as its share of
+    the net's current in the tile's own landing-fed run asks (--weights), or one pin each. The layout is the
+    top's, with those pins joined to their nets."""
+    landings, pins, _ = find_landings(args)
+    shares = landing_weights(args.weights, landings) if args.weights else None
+    text = Path(args.lef).read_text()
+    body = re.search(rf"^MACRO {args.macro}\n(.*?)^END {args.macro}", text, re.M | re.S)
+    macro = body[1]
+    names = {}
+    for rail in RAILS:
+        pin = re.search(rf"^(\s*)PIN {rail}\n(.*?)^\s*END {rail}\n", macro, re.M | re.S)
+        if any(shape[0] != args.pin_layer for shape in pins[rail]):
+            raise SystemExit(f"ir_landings: {rail} of {args.macro} has shapes off {args.pin_layer}, which the "
+                             f"analysis abstract would drop")
+        indent, lines, names[rail] = pin[1], [], []
+        counts = [max(1, round(share * args.pins_per_landing * len(landings[rail]))) for share in shares[rail]] \
+            if shares else [1] * len(landings[rail])
+        for (_, _, x0, y0, x1, y1), count in zip(landings[rail], counts):
+            for _ in range(count):
+                name = f"{rail}_L{len(names[rail]):04d}"
+                names[rail].append(name)
+                lines += [f"{indent}PIN {name}", f"{indent}  DIRECTION INOUT ;",
+                          f"{indent}  USE {'POWER' if rail == 'VDD' else 'GROUND'} ;", f"{indent}  PORT",
+                          f"{indent}    LAYER {args.pin_layer} ;",
+                          f"{indent}      RECT {x0:.4f} {y0:.4f} {x1:.4f} {y1:.4f} ;", f"{indent}  END",
+                          f"{indent}END {name}"]
+        macro = macro[:pin.start()] + "\n".join(lines) + "\n" + macro[pin.end():]
+        spread = f", {min(counts)} to {max(counts)} pins a landing by its share" if shares else ", one pin each"
+        print(f"ir_landings: {rail}: {len(pins[rail])} {args.pin_layer} shapes cut to {len(landings[rail])} landings"
+              f"{spread}, {len(names[rail])} pins")
+    out = Path(args.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    header = (f"# Analysis abstract of {args.macro}, generated by checks/ir_landings.py from {args.lef} and the "
+              f"landings in {args.def_file}.\n# Its supply pins hold only the landings; it serves the top's drop "
+              f"and EM runs, never the layout or the hand-off.\n")
+    out.write_text(header + text[:body.start(1)] + macro + text[body.end(1):])
+    print(f"ir_landings: wrote {out}")
+
+    # The top's layout with the landing pins joined to their nets
+    layout = Path(args.def_file).read_text()
+    for rail in RAILS:
+        head = re.compile(rf"^(\s*- {rail} .*?\( \* {rail} \))", re.M)
+        if len(head.findall(layout)) != 1:
+            raise SystemExit(f"ir_landings: {args.def_file} does not join ( * {rail} ) once in its net {rail}")
+        joins = "".join(f"\n      ( * {name} )" for name in names[rail])
+        layout = head.sub(lambda found: found[1] + joins, layout, count=1)
+    out_def = Path(args.out_def)
+    out_def.write_text(layout)
+    print(f"ir_landings: wrote {out_def}")
 
 
 def fail(reason):
@@ -136,6 +219,16 @@ def main():
     config.add_argument("--pin-layer", default="M6")
     config.add_argument("--base", required=True)
     config.add_argument("--out", required=True)
+    abstract = commands.add_parser("abstract")
+    abstract.add_argument("--def", dest="def_file", required=True, help="the routed top")
+    abstract.add_argument("--lef", required=True, help="the tile abstract that the top was built with")
+    abstract.add_argument("--macro", default="wga_tile")
+    abstract.add_argument("--strap-layer", default="M7")
+    abstract.add_argument("--pin-layer", default="M6")
+    abstract.add_argument("--weights", help="each landing's current in the tile's own run, from em.py")
+    abstract.add_argument("--pins-per-landing", type=float, default=8.0)
+    abstract.add_argument("--out", required=True)
+    abstract.add_argument("--out-def", required=True)
     result = commands.add_parser("verdict")
     result.add_argument("--report", required=True)
     result.add_argument("--layout", required=True)
@@ -143,7 +236,7 @@ def main():
     result.add_argument("--limit-pct", type=float, required=True)
     args = parser.parse_args()
     try:
-        write_config(args) if args.command == "config" else verdict(args)
+        {"config": write_config, "abstract": write_abstract, "verdict": verdict}[args.command](args)
     except SystemExit as stop:
         if isinstance(stop.code, str):
             fail(stop.code.removeprefix("ir_landings: "))

@@ -125,11 +125,45 @@ ir-landings-$(1): route-top-$(1)
 	    --ceiling-mw $(R13_TILE_CEILING_$(1)) --limit-pct $(R13_TILE_IR_LIMIT))
 ir-landings-$(1): CHECKS := $(R13_DIR_$(1))/checks
 
+# The tile's analysis abstract, whose supply pins hold only the landings of
+# the top's straps, for the top's runs of a grade that draws each tile's
+# current where it enters (R13_ANALYSIS_GRADE set)
+R13_TILE_LEF_$(1) := $(R13_DIR_$(1))/wga_tile/abstract/wga_tile.lef
+R13_ANALYSIS_LEF_$(1) := $(R13_DIR_$(1))/ir_bumps/wga_tile.analysis.lef
+R13_TOP_LEF_$(1) := $(if $(R13_ANALYSIS_$(1)),$$(R13_ANALYSIS_LEF_$(1)),$$(R13_TILE_LEF_$(1)))
+R13_ANALYSIS_DEF_$(1) := $(R13_DIR_$(1))/ir_bumps/wga_top.analysis.def
+R13_TOP_DEF_$(1) := $(if $(R13_ANALYSIS_$(1)),$$(R13_ANALYSIS_DEF_$(1)),$(R13_DIR_$(1))/wga_top/6_final.def)
+R13_LANDING_CURRENTS_$(1) := $(R13_DIR_$(1))/checks/wga_tile.landing_currents.tsv
+.PHONY: analysis-$(1) landing-currents-$(1)
+
+# Each landing's current in the tile's own run fed at the landings, which
+# the EM check of the tile writes whatever its verdict; the table must be
+# there.
+landing-currents-$(1):
+	@rm -f $$(R13_LANDING_CURRENTS_$(1))
+	@$$(call run_check,landing_currents,\
+	  { $(R13_EM) --name wga_tile --run $(BUILD)/so_landings/wga_tile$(R13_SUFFIX_$(1)) \
+	      --def $(R13_DIR_$(1))/wga_tile/6_final.def --ceiling-mw $(R13_TILE_CEILING_$(1)) \
+	      --landings $(R13_DIR_$(1))/wga_top/6_final.def --landing-currents $$(R13_LANDING_CURRENTS_$(1)) || true; } && \
+	  test -s $$(R13_LANDING_CURRENTS_$(1)) && echo "CHECK landing_currents PASS")
+landing-currents-$(1): CHECKS := $(R13_DIR_$(1))/checks
+
+# The analysis abstract of the tile, one pin for each share of a landing's
+# current, and the top's layout joining those pins
+analysis-$(1): route-top-$(1) landing-currents-$(1)
+	@$$(call run_check,analysis_abstract,\
+	  python3 checks/ir_landings.py abstract --def $(R13_DIR_$(1))/wga_top/6_final.def \
+	    --lef $$(R13_TILE_LEF_$(1)) --weights $$(R13_LANDING_CURRENTS_$(1)) --out $$(R13_ANALYSIS_LEF_$(1)) \
+	    --out-def $$(R13_ANALYSIS_DEF_$(1)) && echo "CHECK analysis_abstract PASS")
+analysis-$(1): CHECKS := $(R13_DIR_$(1))/checks
+
 # The top's static drop fed at 50 um bumps, at its ceiling, with each tile
 # at its own sign-off run's power
-ir-bumps-$(1): route-top-$(1)
+ir-bumps-$(1): route-top-$(1) $(if $(R13_ANALYSIS_$(1)),analysis-$(1))
 	@$$(MAKE) --no-print-directory ir-bumps TILE=$(R13_DIR_$(1))/wga_tile \
-	  IR_BUMP_DEF=$(R13_DIR_$(1))/wga_top/6_final.def IR_BUMP_BASE=signoff/wga_top$(R13_SUFFIX_$(1)).toml \
+	  $(if $(R13_ANALYSIS_$(1)),IR_BUMP_REPLACE="$$(R13_TILE_LEF_$(1))=$$(R13_ANALYSIS_LEF_$(1)) \
+	    $(R13_DIR_$(1))/wga_top/6_final.def=$$(R13_ANALYSIS_DEF_$(1))") \
+	  IR_BUMP_DEF=$$(R13_TOP_DEF_$(1)) IR_BUMP_BASE=signoff/wga_top$(R13_SUFFIX_$(1)).toml \
 	  IR_BUMP_TILE_REPORT=$(BUILD)/signoff/wga_tile$(R13_SUFFIX_$(1))/report.json \
 	  IR_BUMP_CONFIG=$(R13_DIR_$(1))/ir_bumps/wga_top.bumps.toml IR_BUMP_OUT=$(BUILD)/so_bumps/wga_top$(R13_SUFFIX_$(1)) \
 	  IR_BUMP_CEILING_MW=$(R13_TOP_CEILING_$(1)) CHECKS=$(R13_DIR_$(1))/checks
@@ -150,7 +184,7 @@ em-tile-$(1): CHECKS := $(R13_DIR_$(1))/checks
 em-top-$(1):
 	@$$(call run_check,em_wga_top_bumps,\
 	  $(R13_EM) --name wga_top_bumps --run $(BUILD)/so_bumps/wga_top$(R13_SUFFIX_$(1)) \
-	    --def $(R13_DIR_$(1))/wga_top/6_final.def --macro-lef $(R13_DIR_$(1))/wga_tile/abstract/wga_tile.lef \
+	    --def $$(R13_TOP_DEF_$(1)) --macro-lef $$(R13_TOP_LEF_$(1)) \
 	    --ceiling-mw $(R13_TOP_CEILING_$(1)) --clock --spef $(R13_DIR_$(1))/wga_top/6_final.spef \
 	    $(addprefix --liberty ,$(R13_TT_LIBS) $(R13_DIR_$(1))/wga_tile/abstract/wga_tile.tt.lib) \
 	    --clock-period-ns $(R13_PERIOD_$(1)) --json $(R13_DIR_$(1))/checks/em_wga_top_bumps.json)
