@@ -171,7 +171,7 @@ early-top: $(TOP)/3_place.def $(TILE_VIEWS)
 # model and its cases
 model-test:
 	@$(call run,model-test,$(BUILD)/model/test.log,\
-	  python3 -m pytest -q -p no:cacheprovider tests/test_model.py && python3 model/gen_cases.py --check)
+	  python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_analysis.py && python3 model/gen_cases.py --check)
 
 # testbench on the RTL, each level in its own sign-off folder
 BENCH_CHECKS := lock,design,bench,mutants,coverage
@@ -187,16 +187,19 @@ bench-top:
 bench-rtl:
 	@$(call run,bench-rtl,$(BUILD)/tb/run.log,tb/run.sh all)
 
-# Release 1.3 from a clean checkout: both levels of both grades to GDS, then
+# Release 1.4 from a clean checkout: both levels of both grades to GDS, then
 # the whole sign-off of each, with the project's own checks, the tile's drop
-# fed at the M7 landings, the top's fed at bumps, the EM check of every
-# level at its ceiling, the hand-off views and the LEF match checks. The EM
-# checks come last, and signoff/pending lists their misses, so make -k
-# signoff runs every other step whatever they find.
-# Releases 1.0, 1.1 and 1.2 keep their own targets: make signoff-1.0,
-# signoff-1.1 and signoff-1.2.
-.PHONY: checks-tile signoff-1.0 signoff-1.1 signoff-1.2 em-faults-r13
-signoff: signoff-tile-r13 signoff-top-r13 checks-r13 ir-landings-r13 ir-bumps-r13 handoff-r13 \
+# fed at the M7 landings, the top's fed at bumps through the tile's analysis
+# abstract, the hand-off views and the LEF match checks, and last the EM
+# check of every level at its ceiling. make -k signoff runs every other step
+# whatever the EM checks find.
+# Releases 1.0 to 1.3 keep their own targets: make signoff-1.0, signoff-1.1,
+# signoff-1.2 and signoff-1.3.
+.PHONY: checks-tile signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 em-faults-r13
+signoff: signoff-tile-r14 signoff-top-r14 checks-r14 ir-landings-r14 ir-bumps-r14 handoff-r14 \
+  signoff-tile-1g6-r14 signoff-top-1g6-r14 checks-1g6-r14 ir-landings-1g6-r14 ir-bumps-1g6-r14 \
+  handoff-1g6-r14 check-lef-r14 check-lef-1g6-r14 check-lef-grades-r14 em-faults-r14 em-r14 em-1g6-r14
+signoff-1.3: signoff-tile-r13 signoff-top-r13 checks-r13 ir-landings-r13 ir-bumps-r13 handoff-r13 \
   signoff-tile-1g6-r13 signoff-top-1g6-r13 checks-1g6-r13 ir-landings-1g6-r13 ir-bumps-1g6-r13 \
   handoff-1g6-r13 check-lef-r13 check-lef-1g6-r13 check-lef-grades-r13 em-faults-r13 em-r13 em-1g6-r13
 signoff-1.0: signoff-top checks ir-bumps handoff
@@ -215,12 +218,14 @@ em-faults-r13:
 checks-tile: check-fanout-tile check-floorplan-tile check-vt-share-tile check-xprop-tile check-xprop-tile-final \
   check-scan-shift-tile
 
-# Judge the four release 1.3 levels against the release bars, release 1.1's
-# tile and top with release-1.1 and the release 1.0 top with release-1.0. A
+# Judge the four release 1.4 levels against the release bars, release 1.3's
+# with release-1.3, release 1.1's tile and top with release-1.1 and the
+# release 1.0 top with release-1.0. A
 # release run compares its figures with runs/signoff.csv, so record them
 # first with make signoff SIGNOFF_FLAGS=--record.
-.PHONY: release release-1.0 release-1.1
-release: release-r13 release-1g6-r13
+.PHONY: release release-1.0 release-1.1 release-1.3
+release: release-r14 release-1g6-r14
+release-1.3: release-r13 release-1g6-r13
 release-1.1:
 	@$(call run,release-tile,$(BUILD)/signoff/release/wga_tile.log,\
 	  signoff run -j $(SIGNOFF_JOBS) --release signoff/wga_tile.toml --out $(BUILD)/signoff/release/wga_tile)
@@ -246,4 +251,9 @@ endif
 # Release 1.3, which needs the grade's rules
 ifneq ($(wildcard r13/r13.mk),)
   include r13/r13.mk
+endif
+
+# Release 1.4, which needs release 1.3's rules
+ifneq ($(wildcard r14/r14.mk),)
+  include r14/r14.mk
 endif

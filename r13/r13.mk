@@ -139,7 +139,7 @@ R13_LANDING_CURRENTS_$(1) := $(R13_DIR_$(1))/checks/wga_tile.landing_currents.ts
 # Each landing's current in the tile's own run fed at the landings, which
 # the EM check of the tile writes whatever its verdict; the table must be
 # there.
-landing-currents-$(1):
+landing-currents-$(1): ir-landings-$(1)
 	@rm -f $$(R13_LANDING_CURRENTS_$(1))
 	@$$(call run_check,landing_currents,\
 	  { $(R13_EM) --name wga_tile --run $(BUILD)/so_landings/wga_tile$(R13_SUFFIX_$(1)) \
@@ -211,13 +211,18 @@ lef-views-$(1): $(R13_DIR_$(1))/src/Makefile
 
 # Every signal pin and the outline of both levels against release 1.1's
 # abstracts; the supply pins and the obstructions may differ.
-check-lef-$(1): lef-views-$(1) lef-views-r11
+# A grade may name committed copies of release 1.1's abstracts
+# (R13_LEF_R11_GRADE) in place of building release 1.1.
+R13_LEF_R11_$(1) ?= lef-views-r11
+R13_LEF_TILE_REF_$(1) ?= $$(LEF_MATCH_TILE_REFERENCE)
+R13_LEF_TOP_REF_$(1) ?= $$(LEF_MATCH_TOP_REFERENCE)
+check-lef-$(1): lef-views-$(1) $(R13_LEF_R11_$(1))
 	@$$(call run_check,lef_match_wga_tile,\
 	  python3 checks/lef_match.py compare --check lef_match_wga_tile --signal-pins-only \
-	    --reference $$(LEF_MATCH_TILE_REFERENCE) --candidate $$(R13_LEF_TILE_$(1)))
+	    --reference $$(R13_LEF_TILE_REF_$(1)) --candidate $$(R13_LEF_TILE_$(1)))
 	@$$(call run_check,lef_match_wga_top,\
 	  python3 checks/lef_match.py compare --check lef_match_wga_top --signal-pins-only \
-	    --reference $$(LEF_MATCH_TOP_REFERENCE) --candidate $$(R13_LEF_TOP_$(1)))
+	    --reference $$(R13_LEF_TOP_REF_$(1)) --candidate $$(R13_LEF_TOP_$(1)))
 check-lef-$(1): CHECKS := $(R13_DIR_$(1))/checks
 
 # routed pictures, copied into the run records

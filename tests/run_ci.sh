@@ -6,8 +6,10 @@ cd "$(dirname "$0")/.."
 # One row a step: the make target, the cores it is pinned to and the steps
 # that must pass before it starts. Steps start in the order of the rows, so
 # the long chains stand high, and every prerequisite stands above the steps
-# that need it. Sign-off takes as many jobs as it has cores, so the two
-# longest bench runs get 7. The tools of the other steps run on make's
+# that need it. Sign-off takes as many jobs as it has cores, so the
+# longest bench run, the mutants of release 1.4's levels, gets 7. The
+# steps cover release 1.4's four levels alone; the earlier releases build
+# outside CI. The tools of the other steps run on make's
 # THREADS, 4, which fixes their results whatever the cores: the layouts get
 # 4 cores, and the checks, drops, early sign-off and equivalence proofs get
 # 3 (a tile's drop kept 1.8 cores busy on average, and the top's early
@@ -16,64 +18,32 @@ cd "$(dirname "$0")/.."
 step_rows='
 model-test          1  -
 lint                1  -
-eco-sources         1  -
-grade-sources       1  -
-sources-r13         1  -
-sources-1g6-r13     1  -
-route-tile          4  -
-route-tile-1g6      4  grade-sources
-route-tile-r13      4  sources-r13
-route-tile-1g6-r13  4  sources-1g6-r13
-route-top-r13       4  route-tile-r13
-route-top-1g6-r13   4  route-tile-1g6-r13
-ir-landings-r13     3  route-top-r13
-ir-landings-1g6-r13 3  route-top-1g6-r13
-bench-eco           7  eco-sources
-route-top           4  route-tile
-route-top-1g6       4  route-tile-1g6
-route-eco           4  route-tile route-top eco-sources
-checks-eco          3  route-tile route-eco
-bench-top           7  -
-checks-1g6          3  route-tile-1g6 route-top-1g6
-check-flat-timing   3  route-tile route-top
-bench-tile          4  -
-bench-1g6           4  grade-sources
-bench-rtl           4  -
-equiv-tile          3  route-tile
-equiv-top           3  route-top
-equiv-eco           3  route-eco
-equiv-tile-1g6      3  route-tile-1g6
-equiv-top-1g6       3  route-top-1g6
-early-tile          3  route-tile
-early-top           3  route-top
-early-eco           3  route-eco
-early-tile-1g6      3  route-tile-1g6
-early-top-1g6       3  route-top-1g6
-check-xprop         3  route-tile route-top
-check-scan-shift    3  route-tile route-top
-check-stage-delay   3  route-tile route-top
-check-fanout        3  route-tile route-top
-check-floorplan     3  route-tile route-top
-check-vt-share      3  route-tile route-top
-check-lef-1g6       3  route-eco route-tile-1g6 route-top-1g6
-check-lef-faults-1g6 1 check-lef-1g6
-checks-r13          3  route-tile-r13 route-top-r13
-checks-1g6-r13      3  route-tile-1g6-r13 route-top-1g6-r13
-em-tile-r13         1  ir-landings-r13
-em-tile-1g6-r13     1  ir-landings-1g6-r13
-equiv-tile-r13      3  route-tile-r13
-equiv-top-r13       3  route-top-r13
-equiv-tile-1g6-r13  3  route-tile-1g6-r13
-equiv-top-1g6-r13   3  route-top-1g6-r13
-early-tile-r13      3  route-tile-r13
-early-top-r13       3  route-top-r13
-early-tile-1g6-r13  3  route-tile-1g6-r13
-early-top-1g6-r13   3  route-top-1g6-r13
-bench-r13           4  sources-r13
-bench-1g6-r13       4  sources-1g6-r13
-check-lef-r13       3  route-eco route-top-r13
-check-lef-1g6-r13   3  route-eco route-top-1g6-r13
-check-lef-grades-r13 3 check-lef-r13 check-lef-1g6-r13
+sources-r14         1  -
+sources-1g6-r14     1  -
+route-tile-r14      4  sources-r14
+route-tile-1g6-r14  4  sources-1g6-r14
+route-top-r14       4  route-tile-r14
+route-top-1g6-r14   4  route-tile-1g6-r14
+ir-landings-r14     3  route-top-r14
+ir-landings-1g6-r14 3  route-top-1g6-r14
+bench-mutants-r14   7  sources-r14
+bench-1g6-r14       4  sources-1g6-r14
+checks-r14          3  route-tile-r14 route-top-r14
+checks-1g6-r14      3  route-tile-1g6-r14 route-top-1g6-r14
+em-tile-r14         1  ir-landings-r14
+em-tile-1g6-r14     1  ir-landings-1g6-r14
+em-faults-r14       1  ir-landings-r14
+equiv-tile-r14      3  route-tile-r14
+equiv-top-r14       3  route-top-r14
+equiv-tile-1g6-r14  3  route-tile-1g6-r14
+equiv-top-1g6-r14   3  route-top-1g6-r14
+early-tile-r14      3  route-tile-r14
+early-top-r14       3  route-top-r14
+early-tile-1g6-r14  3  route-tile-1g6-r14
+early-top-1g6-r14   3  route-top-1g6-r14
+check-lef-r14       3  route-top-r14
+check-lef-1g6-r14   3  route-top-1g6-r14
+check-lef-grades-r14 3 check-lef-r14 check-lef-1g6-r14
 '
 
 declare -A cores needs state
