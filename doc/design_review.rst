@@ -480,3 +480,84 @@ and are sound.
        2.040% on VDD and the release 1.2 top 2.357%, over the 2.0% share.
      - open: the power goals pass in sign-off and the drop at the bumps
        passes (runs 20 and 22); the EM check fails (R1, R2)
+
+Release 1.4
+-----------
+
+The plan of release 1.4, electromigration closure (section Release 1.4 of
+*Catamarca-WGA plan*), was read against the requirements, the release 1.3
+and 1.4 plans, the sections on the grids and EM, runs 18 to 22, the EM
+check, release 1.3's grid and clock patches, the pending list and the kit's
+DRC deck, technology LEF and cell LEF, before design work. Rows C1 to C4
+are the faults found and their fixes, which are part of the plan. Every EM
+figure is an estimate on assumed process data.
+
+The rail limits (9.66 and 10.2 uA), that a wider M2 rail can't take V1
+cuts (V1.M2.AUX.2), one third of M8 and M9 for each net under the LEF's
+width and spacing rules, that a stack fits within a cell's pin span under
+the deck, and that the solver sees added special wires of VDD and VSS were
+checked and are sound. A stack in parallel with the rails takes about half
+of a cell's current; sign-off judges neither the AUX.2 via rules nor M8.S.8,
+so the layout keeps those itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 26 23 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - The top's M7 and M8 misses are an artefact of where the analysis
+       draws each tile's current. The solver draws a block's current at the
+       centres of its pin shapes, and each M6 pin of the tile spans the
+       tile, so every tile's current enters the top along its centre line.
+       The worst M7 element of both tops, VSS at x = 53.973 um over tile
+       r0_c0, carries 0.68 mA where the tile's landings would give it
+       about 70 uA.
+     - serious
+     - The top's bump-fed run and its EM check draw each tile's current at
+       its landings, through an analysis abstract and layout
+       (``checks/ir_landings.py abstract``), shown first on run 22's
+       databases with the models side by side and each landing's current
+       set beside the tile's own run.
+     - run 23: the landings take 0.70 to 1.19 times their current in the
+       tile's own run, against 0 to 107 times before; the EM check and the
+       bump-fed drop of both tops on release 1.4 (run 25)
+     - closed for the analysis, run 23; the tops' EM is row C3's and
+       R1's
+   * - C2
+     - The plan's cell budget was about 39 uA and left out internal
+       energy. M2 takes about 60% of a rail pair's current, so it reaches
+       10.2 uA when the pair carries about 17 uA, and a BUFx12f draws
+       about 6.6 uA at 1.6 GHz with no load.
+     - serious
+     - Every cell's current comes from the power report at the ceiling;
+       the script sums each span's cell currents at its ends and gives a
+       stack to the cell with the largest share of any end over 15 uA.
+     - the per-cell tables of run 23, and the EM check of both tiles and
+       strips (runs 24 and 25)
+     - see runs 24 and 25
+   * - C3
+     - Bump landing zones would tie the top to one bump lattice and its
+       parity.
+     - serious at hand-off
+     - Zones only if the corrected analysis still shows misses in M8 or
+       M9 near bumps; then the integration notes give the lattice and each
+       bump's net as a placement rule, and the bump-fed check fails on a
+       pad over the other net's zone.
+     - run 23: with the corrected analysis the 1.4 GHz top has no M8 or M9
+       element over the limit and the 1.6 GHz top one M8 element at 1.82;
+       the misses left above M6 are strip M7 straps
+     - closed: no zones are drawn, so the top stays free of the lattice
+   * - C4
+     - At 1.6 GHz the tile has no area for more clock buffers: it stands at
+       72.0%, the floorplan check's bound.
+     - moderate
+     - A cell's current is cut by stacks and by the tree's clustering and
+       sizing, not by added buffers.
+     - the floorplan check and the EM check on the 1.6 GHz tile
+     - see runs 24 and 25

@@ -1262,3 +1262,200 @@ twin for the 1.6 GHz grade named for ``1g6-r13``, such as
 The EM targets read runs and never start them. Run ``ir-landings-r13``
 before ``em-tile-r13``, and ``ir-bumps-r13`` and ``signoff-top-r13`` before
 ``em-top-r13``.
+
+Release 1.4: electromigration closure
+-------------------------------------
+
+Release 1.3 signs off at all four levels, but the project's EM check fails
+on every one of them at the power ceilings (run 22). Release 1.4 lays out
+both grades again to close those misses, with release 1.1's RTL, the
+outlines, every signal pin, the modes, the tests, the power window and
+ceilings, the EM limit of 1.8 MA/cm\ :sup:`2` and its fixed inputs, the
+feed at the tile's M7 landings and at 50 um bumps, and the bump pitch all as
+in release 1.3. The levels are ``wga_tile_r14``, ``wga_top_r14``,
+``wga_tile_1g6_r14`` and ``wga_top_1g6_r14``, each with the locked limits of
+its name, which equal release 1.3's of the same grade. The hand-off macros
+keep their names. Every EM figure is an estimate on assumed process data, as
+in section Electromigration.
+
+Where the top's analysis draws a tile's current
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's solver builds one node for each supply pin of an instance, joins
+it to the centre of every shape of that pin through a fixed link of
+1 mOhm, and draws the instance's current at those nodes, split evenly over
+the instance's pins of the net. A tile's VDD and VSS pins are its twelve M6
+straps of each net, so in the top's bump-fed run each tile's whole current
+entered the top's grid along the tile's vertical centre line, and the
+links tied the twelve straps together as one ideal conductor. Each landing
+of a top M7 strap on a tile then took from 0 to about 40 times its current
+in the tile's own run fed at the landings, up to 860 uA where the tile's
+run gives at most 116 uA (run 23). The worst M7 element of both tops, the
+VSS strap at x = 53.973 um over tile r0_c0, was such a landing.
+
+Cutting each pin's shapes down to the landings, within one pin, does not
+help: the links then join all 192 landings of a net as one node, and the
+current goes to the landings with the lowest path to the bumps, up to
+1.7 mA at one landing. So the top's bump-fed run and its EM check read the
+tile through an analysis abstract and an analysis layout, made by
+``checks/ir_landings.py abstract`` after the tile's own run:
+
+- Each landing of a net becomes pins of their own, each holding that
+  landing's overlap of strap and pin, and named ``VDD_L0000`` and onward
+  (``VSS_L...`` for VSS). A landing takes as many pins as its share of the
+  net's current in the tile's own run asks, eight a landing on average and
+  at least one, so that the solver's even split over the pins gives each
+  landing its own current. Rounding to whole pins leaves each landing
+  within 0.70 to 1.18 times its current in the tile's run (run 23).
+- The analysis layout is the top's, with those pins joined to their net
+  (``( * VDD_L0000 )`` and so on).
+- ``checks/ir_bumps.py config --replace`` writes the bump-fed configuration
+  as a copy of the level's sign-off configuration with the abstract and the
+  layout replaced by the analysis views; the feed at 50 um bumps, the
+  ceilings and the limit don't change. The EM check reads the same views.
+
+The analysis views serve the drop and the EM check of the top only. The
+layout, sign-off and the hand-off keep the tile's own abstract. The change
+moves release 1.3's figures as run 23 gives: the tops' M7 elements over the
+tiles and the M8 elements fall within the limit, the worst M7 element is
+then a strap in the control strip near a bump, and the bump-fed drop at the
+ceiling rises from 0.935% to 0.984% at 1.6 GHz (0.829% to 0.866% at
+1.4 GHz), since the landings no longer pass current from one strap to
+another through an ideal tile.
+
+Which cells need a stack of their own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M2 takes about 60% of a rail pair's current, by the extraction rules'
+46.2 and 70.4 ohm/um for 18 nm M2 and M1, so M2 reaches its
+10.2 uA at a pair current of about 17 uA. A rail segment next to a grid
+stack carries the current of every cell on that rail between the stack and
+the points where the current divides. For each rail line and each span
+between two grid stacks of its net, the script takes each cell's current
+at its centre, sends the share (b - x) / (b - a) to the stack at a and the
+rest to the stack at b, and sums the current that each end of the span
+takes. Where an end takes more than 15 uA, 12% under the pair's 17 uA, the
+cell with the largest share of that end gets a stack of its own, and its
+current then counts as halved, since the rails stay in parallel with its
+stack; this repeats until both ends are within 15 uA or no cell is left
+that is at least 0.378 um wide, the narrowest that holds the grid's vias.
+
+Cell currents come from the power report, never from a load alone. In the
+layout session each cell that drives a clock net, and each register of
+more than the smallest drive, takes its instance power
+at the slow corner with the flow's activities, every clock net toggling
+each cycle, times 1.30: on run 22's 1.6 GHz tile that power was 0.75 to
+0.79 times sign-off's power at the ceiling for all 102 clock buffers
+(run 23), so the scale is the inverse of the lowest; a register of more
+than the smallest drive, such as an SDFHx4 of 10.5 uA, drives loads of its
+own at each clock edge and a density would take it at 3.8 uA. The flow's
+activities overstate the other cells several times (11.1 mW against
+2.8 mW for the data cells of that tile), so every other cell takes a
+current density from sign-off's power report at the ceiling instead: 7.5
+and 8.5 uA a um\ :sup:`2` of cell area in the 1.4 and 1.6 GHz tiles, and
+8.0 and 9.0 in the tops' strips, which lie at the median of the flops
+(7.2 to 8.6) and above the levels' means (5.7 to 8.7) in run 22.
+
+How the stacks are drawn
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/common/cell_stacks.tcl`` finds the cells by query and draws their
+stacks after the clock tree and again after the repairs at global route,
+the last step that moves cells; each call removes the stacks of the call
+before, which it finds as the only core wires of VDD and VSS. Every shape
+uses the grid's own vias, found on the grid, so the deck's cut rules hold
+as they do for the grid. Four designs were laid out (run 24); the one taken
+has these parts:
+
+- A stack of the grid's M2 to M3 and M3 to M4 vias at the centre of the
+  cell's supply pin, on a half M3 track, at least 0.4 um from any other
+  stack of its rail. The solver draws a cell's current into its M1 pin at
+  the pin's centre, and the V1 cuts under a stack there carry M1's share
+  over to M2; a stack off the centre left those cuts over the limit.
+- An M4 shunt 0.12 um wide, a width of the deck's M4 table, over the rail
+  line from the grid stack at one end of the span to the one at the other,
+  where it meets their M4 pads. A shunt carries up to 84 uA at the limit
+  and never leaves its rail line, so stacks of cells in a column never
+  meet; the grid stacks carry the same current as before, since every
+  cell's current still rises at them, and only the rails beside the cells
+  are relieved.
+- Where a span has a grid stack at one end only, at the core's edge or
+  where a placed block cuts the rail, the stack rises to M5 and an M5 strap
+  of the grid's width joins it to an M6 strap of the net within 6 um, off
+  the placed blocks, with the grid's M5 to M6 via; a strap goes away from
+  the cell first, and across it if that is blocked. A cell whose strap
+  finds no place takes a shunt to the span's one stack.
+
+The plan first had every stack rise to M5 with a strap of its own (design
+A of run 24). Clock cells stand in columns, since release 1.3 moves each to
+the point between two grid straps farthest from them, so a strap crossing
+rows met the other net's stack of the next cell: a quarter of the 1.6 GHz
+tile's stacks found no place, and its rails failed worse than in release
+1.3. The router sees all these shapes as obstructions, and all four levels
+route with no violation.
+
+A cell's current at 1.6 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.6 GHz tile stands at 72.0%, the floorplan check's bound, so its tree
+gains no cell. The stacks take the current of the leaves off the rails
+without added area, and the tree keeps release 1.3's clustering: the
+16-sink leaf bound stays, since the leaves it gives draw 16 to 39 uA, which
+the shunts carry, and lifting it would bring back leaves of about 53 uA,
+whose share on the rails alone is over a pair's 17 uA. The largest leaves,
+BUFx12f of 33 to 39 uA, are what the 1.6 GHz tile still fails at: the V1
+cuts under their stacks carry up to 1.99 MA/cm\ :sup:`2` (run 25). Bounding
+a leaf's current further needs smaller leaves, and so more of them, which
+the tile's area does not allow; release 1.4 lists the miss.
+
+Bumps and the upper grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With each tile's current drawn at its landings, no M7 element over a tile
+and no M8 or M9 element fails at 1.4 GHz. The elements left over the limit
+above M6 stand in the control strip near bumps (run 23), where the strip's
+own current rises from its M6 straps through the strip's M7 straps to the
+M8 straps over the bump; landing zones of M8 and M9 would not relieve
+them, so none are drawn, and the bump lattice stays free of the top.
+
+The strip's M7 straps near the bumps are thus release 1.4's upper-grid
+miss at both tops (2.52 and 2.91 MA/cm\ :sup:`2`, run 25). Each carries
+the strip's current from an M6 strap of its net up to the M8 strap over a
+bump, 0.475 um above it, along 0.7 um of M7. Setting the strip's M6 straps
+under the M8 straps of their net near the bumps, so that the M6 to M7 and
+M7 to M8 vias stack, would remove that run of M7; it changes the top's
+grid and is not part of release 1.4.
+
+Building release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+Each grade is a patched copy of the release sources, release 1.3's copy
+with ``r14/stacks.patch`` on top, and for the 1.6 GHz grade also
+``r14/grade_1g6/stacks.patch``, which sets its densities. ``r14/r14.mk``
+makes release 1.3's targets for the grades ``r14`` and ``1g6-r14``
+(``build/r14``, ``build/1g6_r14``), such as ``route-top-r14`` or
+``em-tile-1g6-r14``, and adds:
+
+.. list-table:: Make targets of release 1.4
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Target
+     - Result
+   * - ``landing-currents-r14``
+     - each landing's current in the tile's own run fed at its landings
+   * - ``analysis-r14``
+     - the tile's analysis abstract and the top's analysis layout, which
+       ``ir-bumps-r14`` and ``em-top-r14`` read
+   * - ``em-faults-r14``
+     - the EM check's fault cases on the tile's run
+   * - ``bench-mutants-r14``
+     - the released bench with sign-off's mutant and coverage checks on
+       both levels
+   * - ``check-lef-reference``
+     - release 1.1's committed abstracts against a fresh build of them
+
+The LEF match checks read release 1.1's abstracts from
+``signoff/reference``, so release 1.4 lays out no earlier release.
+``make signoff`` builds and signs off release 1.4's four levels, and
+``make signoff-1.3`` release 1.3's.
