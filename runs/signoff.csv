@@ -41,6 +41,20 @@ wga_tile_1g6_r13,setup_slack_ns,0.018456
 wga_tile_1g6_r13,synth_cells,9393
 wga_tile_1g6_r13,timed_endpoints,9942
 wga_tile_1g6_r13,wire_length_um,46677.2
+wga_tile_1g6_r14,bench_chunk_latency_cycles,22
+wga_tile_1g6_r14,bench_record_cycles,4
+wga_tile_1g6_r14,cell_area_um2,1778.66
+wga_tile_1g6_r14,core_area_um2,2496.5
+wga_tile_1g6_r14,die_area_um2,2607.95
+wga_tile_1g6_r14,excepted_endpoints,2387
+wga_tile_1g6_r14,exceptions,3
+wga_tile_1g6_r14,hold_slack_ns,0.007931
+wga_tile_1g6_r14,period_ns,0.625
+wga_tile_1g6_r14,power_mw,9.08058
+wga_tile_1g6_r14,setup_slack_ns,0.017724
+wga_tile_1g6_r14,synth_cells,9393
+wga_tile_1g6_r14,timed_endpoints,9942
+wga_tile_1g6_r14,wire_length_um,46400.6
 wga_tile_r13,bench_chunk_latency_cycles,22
 wga_tile_r13,bench_record_cycles,4
 wga_tile_r13,cell_area_um2,1753.7
@@ -55,6 +69,20 @@ wga_tile_r13,setup_slack_ns,0.039124
 wga_tile_r13,synth_cells,9404
 wga_tile_r13,timed_endpoints,9942
 wga_tile_r13,wire_length_um,44987.9
+wga_tile_r14,bench_chunk_latency_cycles,22
+wga_tile_r14,bench_record_cycles,4
+wga_tile_r14,cell_area_um2,1750.9
+wga_tile_r14,core_area_um2,2496.5
+wga_tile_r14,die_area_um2,2607.95
+wga_tile_r14,excepted_endpoints,2387
+wga_tile_r14,exceptions,3
+wga_tile_r14,hold_slack_ns,0.00983
+wga_tile_r14,period_ns,0.714
+wga_tile_r14,power_mw,7.99985
+wga_tile_r14,setup_slack_ns,0.03519
+wga_tile_r14,synth_cells,9404
+wga_tile_r14,timed_endpoints,9942
+wga_tile_r14,wire_length_um,45127.7
 wga_top,bench_chunk_latency_cycles,22
 wga_top,bench_record_cycles,4
 wga_top,cell_area_um2,3792.51
@@ -103,6 +131,22 @@ wga_top_1g6_r13,setup_slack_ns,0.039914
 wga_top_1g6_r13,synth_cells,20586
 wga_top_1g6_r13,timed_endpoints,18866
 wga_top_1g6_r13,wire_length_um,160181
+wga_top_1g6_r14,bench_chunk_latency_cycles,22
+wga_top_1g6_r14,bench_record_cycles,4
+wga_top_1g6_r14,cell_area_um2,3783.13
+wga_top_1g6_r14,chunk_latency_spread_cycles,0
+wga_top_1g6_r14,core_area_um2,44369.9
+wga_top_1g6_r14,die_area_um2,45285.9
+wga_top_1g6_r14,excepted_endpoints,4387
+wga_top_1g6_r14,exceptions,11
+wga_top_1g6_r14,hold_slack_ns,0.007303
+wga_top_1g6_r14,max_delays_ns,10.625
+wga_top_1g6_r14,period_ns,0.625
+wga_top_1g6_r14,power_mw,134.633
+wga_top_1g6_r14,setup_slack_ns,0.031755
+wga_top_1g6_r14,synth_cells,20586
+wga_top_1g6_r14,timed_endpoints,18866
+wga_top_1g6_r14,wire_length_um,162495
 wga_top_eco,bench_chunk_latency_cycles,22
 wga_top_eco,bench_record_cycles,4
 wga_top_eco,cell_area_um2,3822.5
@@ -135,3 +179,19 @@ wga_top_r13,setup_slack_ns,0.087066
 wga_top_r13,synth_cells,20700
 wga_top_r13,timed_endpoints,18866
 wga_top_r13,wire_length_um,155947
+wga_top_r14,bench_chunk_latency_cycles,22
+wga_top_r14,bench_record_cycles,4
+wga_top_r14,cell_area_um2,3836.41
+wga_top_r14,chunk_latency_spread_cycles,0
+wga_top_r14,core_area_um2,44369.9
+wga_top_r14,die_area_um2,45285.9
+wga_top_r14,excepted_endpoints,4387
+wga_top_r14,exceptions,11
+wga_top_r14,hold_slack_ns,0.011896
+wga_top_r14,max_delays_ns,10.714
+wga_top_r14,period_ns,0.714
+wga_top_r14,power_mw,118.751
+wga_top_r14,setup_slack_ns,0.089958
+wga_top_r14,synth_cells,20700
+wga_top_r14,timed_endpoints,18866
+wga_top_r14,wire_length_um,155183
