@@ -223,6 +223,95 @@ one: 313 of the 1.4 GHz top's 323 clock nets and 322 of the 1.6 GHz top's
 331 exceed it on their narrowest wire. The EM reports list them without
 judging them, and your own AC rules decide.
 
+Release 1.4: electromigration closure, not released
+---------------------------------------------------
+
+Release 1.4 is built and signed off at all four levels (run 25) but not
+released; take release 1.3.1 until it is. For your planning: release 1.4
+keeps every pin, the outline and the supply grid of release 1.3. Its tile's
+M6 supply pins and the top's M8 and M9 supply pins are release 1.3's, and
+the LEF match checks hold every signal pin to release 1.1's and the two
+grades' abstracts to each other. Inside, the cells that draw the most carry
+their own via stacks and M4 shunts over the rails, which the abstracts
+cover as obstructions. No bump landing zones are drawn, so no rule ties your
+bump lattice to the block beyond release 1.3's: each bump lands on strap
+crossings of its own net wherever a 50 um array with 25 um pads falls.
+
+.. list-table:: Worst supply current density a layer at the ceiling,
+   release 1.4 (run 25), MA/cm\ :sup:`2`, against 1.8
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - Tile, 1.4 GHz, fed at its landings
+     - Top, 1.4 GHz, fed at 50 um bumps
+     - Tile, 1.6 GHz
+     - Top, 1.6 GHz
+   * - M1
+     - 1.13
+     - 1.68
+     - 1.34
+     - 1.93
+   * - M2
+     - 1.68
+     - 2.08
+     - 1.70
+     - 2.41
+   * - M4 (shunts)
+     - 0.30
+     - 0.76
+     - 0.40
+     - 0.68
+   * - M5
+     - 0.50
+     - 1.45
+     - 0.56
+     - 1.75
+   * - M6
+     - 0.58
+     - 1.81
+     - 0.71
+     - 1.91
+   * - M7
+     - none
+     - 2.52
+     - none
+     - 2.91
+   * - M8
+     - none
+     - 1.62
+     - none
+     - 1.81
+   * - M9
+     - none
+     - 1.49
+     - none
+     - 1.69
+   * - V1
+     - 1.69
+     - 2.84
+     - 1.99
+     - 3.27
+   * - V2, V3, V4
+     - 0.90, 0.90, 0.81
+     - 0.96, 0.96, 1.67
+     - 1.00, 1.00, 0.93
+     - 1.14, 1.14, 1.74
+   * - V5 to V8
+     - 0.28 (V5); landings 0.38
+     - 0.95 at most
+     - 0.35 (V5); landings 0.41
+     - 1.11 at most
+
+The top's figures draw each tile's current at the landings of the top's M7
+straps on it, with each landing's share from the tile's own run, as
+*Catamarca-WGA plan*, section Release 1.4, gives; release 1.3's figures in
+these notes drew it along each tile's centre line, which put up to 1 mA on
+a landing that carries about 0.1 mA. As for release 1.3, every density is an
+estimate on assumed process data, and your own EM rules decide whether the
+cells' V1 cuts, the strips' rails and the strip's M7 straps near the bumps
+matter on your die.
+
 Outline and placement
 ---------------------
 

@@ -5,6 +5,73 @@ Every release of Catamarca-WGA builds from this repository. This page tells
 what each release holds, how it was signed off, and what is known to be
 weak in it. The README gives the current figures of both speed grades.
 
+Release 1.4, not released: electromigration closure
+---------------------------------------------------
+
+Release 1.4 lays out both grades again from release 1.3's sources to close
+release 1.3.1's EM misses, with the function, outlines, signal pins, modes,
+tests, power window and ceilings, EM limit and feeds of release 1.3
+(section Release 1.4 of *Catamarca-WGA plan*). It is built and signed off
+(run 25, sources of commit 91f2deb) but not released, and release 1.3.1
+stays the latest.
+
+What changed:
+
+- The top's drop and EM check draw each tile's current at its landings,
+  through an analysis abstract with a pin for each share of a landing's
+  current in the tile's own run, and the top's layout joining those pins.
+  Sign-off's solver ties all shapes of one pin of an instance to one node
+  through ideal links, so release 1.3's runs drew each tile's current
+  along its centre line and passed current through the tile as through a
+  wire: landings took 0 to 107 times their own current. With the analysis
+  views they take 0.70 to 1.19 times it (run 23).
+- On release 1.3.1's databases, the correction moves the tops' figures:
+  every M7 element over a tile passes, M8 falls from 2.04 and 2.33 to 1.62
+  and 1.82 MA/cm\ :sup:`2`, M7 stays at 2.54 and 2.91 in the control
+  strip near the bumps, and the bump-fed drop at the ceiling rises from
+  0.829% and 0.935% to 0.866% and 0.984%, all within 2.0% (run 23).
+- The cells that draw the most get stacks of their own: the grid's M2 to
+  M4 vias at the cell's centre and an M4 shunt over the rail to the grid
+  stacks at both ends of the span, or an M5 strap to an M6 strap where the
+  span has one grid stack (``flow/common/cell_stacks.tcl``). Four designs
+  were laid out (run 24).
+
+Run 25 gave SIGNOFF PASS at all four levels and every own check passing but
+EM; the drops at the ceilings are 0.098% and 0.105% at the tiles' landings
+and 0.846% and 0.944% at the bumps. On EM, every level's worst element and
+the count over the limit fall against release 1.3.1 under the same
+analysis: the 1.4 GHz tile passes (1.69 MA/cm\ :sup:`2`), the 1.6 GHz tile
+falls from 2.59 to 1.99 (50 elements over to 2), the 1.4 GHz top from 2.85
+to 2.84 (98 to 16) and the 1.6 GHz top from 3.40 to 3.27 (209 to 41).
+
+Why it is not released:
+
+- The release needs one clean ``make signoff`` of a checkout and the
+  release bars; run 25 ran the same steps side by side in a working tree,
+  and the bars were not run.
+- It is not better than release 1.3.1 on everything that EM judges: the
+  tops' worst V1 cuts rise from 2.65 and 2.85 to 2.84 and 3.27, under the
+  stacks of the cells that draw the most. Its setup and hold margins are
+  smaller too, all within their limits: flat setup at 1.6 GHz +10.9 ps
+  against +26.3, flat hold +6.1 and +5.6 ps against +11.2 and +10.0, and
+  the 1.6 GHz top's hold at sign-off +7.3 ps against +10.0.
+
+Known weaknesses of release 1.4:
+
+- The tops' V1 cuts under the stacks of clock trunk buffers and pairs of
+  leaves, the strips' M2 rails (2.08 and 2.41) and the 1.6 GHz tile's V1
+  cuts under its largest leaves (1.99) fail the EM limit.
+- The strip's M7 straps near the bumps carry the strip's current up from
+  an M6 strap to the M8 strap over a bump along 0.7 um of M7 (2.52 and
+  2.91); setting those M6 straps under the M8 straps of their net would
+  stack the vias, a change of the top's grid.
+- A cell's current in the layout session comes from the flow's power at
+  the slow corner times 1.30 for clock cells and larger registers, and
+  from a density for the rest, calibrated on run 22's 1.6 GHz tile; the EM
+  check, not the script, judges the result.
+- The analysis abstract rounds each landing's share to whole pins, which
+  leaves a landing within 0.70 to 1.19 times its own current.
+
 Release 1.3.1: the 1.6 GHz top's control strip
 -----------------------------------------------
 
