@@ -105,6 +105,9 @@ Own checks
        at the ceiling
      - PASS: VDD 0.846%, VSS 0.758% (limit 2.0)
      - PASS: VDD 0.944%, VSS 0.832%
+   * - hand-off views and their read-back
+     - PASS
+     - PASS
    * - LEF match against release 1.1, and between the grades
      - PASS (tile, top)
      - PASS (tile, top, grades)
@@ -169,6 +172,22 @@ both under the analysis of release 1.4 (run 23's model c for release
 
 Every level's worst element and count fall, but the tops' worst V1 cut
 rises, under the stacks of the cells that draw the most.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 393190e with an empty HOME, a copy
+of the shared folder beside it and release 1.4's hand-off runs beside it
+for its first 20 minutes, ran release 1.4's 28 steps in 23 min 48 s on 15
+cores: ``27 passed, 0 failed``, with the 1.6 GHz tile's EM check failed as
+listed in ``signoff/pending``. The 1.4 GHz tile's EM check passed there as
+here. The longest steps::
+
+    ci: [16:06] bench-mutants-r14 passed in 966 s
+    ci: [12:06] ir-landings-r14 passed in 462 s
+    ci: [13:25] ir-landings-1g6-r14 passed in 463 s
+    ci: [21:14] checks-r14 passed in 469 s
+    ci: [23:48] checks-1g6-r14 passed in 462 s
 
 Layout pictures
 ---------------
