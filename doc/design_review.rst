@@ -540,7 +540,10 @@ so the layout keeps those itself.
        stack to the cell with the largest share of any end over 15 uA.
      - the per-cell tables of run 23, and the EM check of both tiles and
        strips (runs 24 and 25)
-     - see runs 24 and 25
+     - open: the 1.4 GHz tile passes; the 1.6 GHz tile's V1 cuts under its
+       largest leaves read 1.99 MA/cm\ :sup:`2`, the tops' V1 cuts under
+       the stacks of the cells that draw the most 2.84 and 3.27, and the
+       strips' rails 2.08 and 2.41 (run 25), listed misses
    * - C3
      - Bump landing zones would tie the top to one bump lattice and its
        parity.
@@ -551,7 +554,8 @@ so the layout keeps those itself.
        pad over the other net's zone.
      - run 23: with the corrected analysis the 1.4 GHz top has no M8 or M9
        element over the limit and the 1.6 GHz top one M8 element at 1.82;
-       the misses left above M6 are strip M7 straps
+       the misses left above M6 are strip M7 straps, which zones would not
+       relieve (release 1.4 reads the M8 element at 1.81 in run 25)
      - closed: no zones are drawn, so the top stays free of the lattice
    * - C4
      - At 1.6 GHz the tile has no area for more clock buffers: it stands at
@@ -560,4 +564,6 @@ so the layout keeps those itself.
      - A cell's current is cut by stacks and by the tree's clustering and
        sizing, not by added buffers.
      - the floorplan check and the EM check on the 1.6 GHz tile
-     - see runs 24 and 25
+     - open: the tile keeps its cells (71.9%, the floorplan check passes)
+       and its rails pass, but the V1 cuts under its BUFx12f leaves read
+       1.99 (run 25), a listed miss
