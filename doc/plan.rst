@@ -1288,9 +1288,9 @@ the instance's pins of the net. A tile's VDD and VSS pins are its twelve M6
 straps of each net, so in the top's bump-fed run each tile's whole current
 entered the top's grid along the tile's vertical centre line, and the
 links tied the twelve straps together as one ideal conductor. Each landing
-of a top M7 strap on a tile then took from 0 to about 40 times its current
-in the tile's own run fed at the landings, up to 860 uA where the tile's
-run gives at most 116 uA (run 23). The worst M7 element of both tops, the
+of a top M7 strap on a tile then took from 0 to 107 times its current in
+the tile's own run fed at the landings, up to 1.0 mA where the tile's run
+gives at most 116 uA (run 23). The worst M7 element of both tops, the
 VSS strap at x = 53.973 um over tile r0_c0, was such a landing.
 
 Cutting each pin's shapes down to the landings, within one pin, does not
