@@ -268,6 +268,15 @@ WNS and hold are at SS and FF after the stage reached.
      - 0
      - 0
      - tile 70.8%, 71.9%; control strip 67.7%, 66.9%
+   * - 26
+     - releases 1.0 to 1.3.1, built again
+     - 6_final
+     - as recorded
+     - as recorded
+     - as recorded
+     - 0
+     - 0
+     - every layout equal to run 22's
 
 Layout pictures: ``images/wga_tile_routed.png`` and
 ``images/wga_top_routed.png``, both from run 12, drawn by ``make images``,
