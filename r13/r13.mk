@@ -327,13 +327,17 @@ lef-views-r11:
 	@$(MAKE) --no-print-directory HANDOFF=$(BUILD)/handoff_eco HANDOFF_TOP_DIR=$(ECO) \
 	  $(LEF_MATCH_TILE_REFERENCE) $(LEF_MATCH_TOP_REFERENCE)
 
-# The 1.6 GHz grade's abstracts against the 1.4 GHz grade's of release 1.3,
-# whole but for the macro names, since both grades have the same grids
-check-lef-grades-r13: lef-views-r13 lef-views-1g6-r13
-	@$(call run_check,lef_match_grades_wga_tile,\
+# The 1.6 GHz grade's abstracts against the 1.4 GHz grade's of a release,
+# whole but for the macro names, since both grades have the same grids.
+# $(call lef_grades_rules,RELEASE) for the grades RELEASE and 1g6-RELEASE
+define lef_grades_rules
+check-lef-grades-$(1): lef-views-$(1) lef-views-1g6-$(1)
+	@$$(call run_check,lef_match_grades_wga_tile,\
 	  python3 checks/lef_match.py compare --check lef_match_grades_wga_tile \
-	    --reference $(R13_LEF_TILE_r13) --candidate $(R13_LEF_TILE_1g6-r13))
-	@$(call run_check,lef_match_grades_wga_top,\
+	    --reference $$(R13_LEF_TILE_$(1)) --candidate $$(R13_LEF_TILE_1g6-$(1)))
+	@$$(call run_check,lef_match_grades_wga_top,\
 	  python3 checks/lef_match.py compare --check lef_match_grades_wga_top \
-	    --reference $(R13_LEF_TOP_r13) --candidate $(R13_LEF_TOP_1g6-r13))
-check-lef-grades-r13: CHECKS := $(BUILD)/1g6_r13/checks
+	    --reference $$(R13_LEF_TOP_$(1)) --candidate $$(R13_LEF_TOP_1g6-$(1)))
+check-lef-grades-$(1): CHECKS := $(BUILD)/1g6_$(1)/checks
+endef
+$(eval $(call lef_grades_rules,r13))

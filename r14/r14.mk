@@ -50,16 +50,8 @@ em-faults-r14:
 	  EM_DEF=$(BUILD)/r14/wga_tile/6_final.def EM_SPEF=$(BUILD)/r14/wga_tile/6_final.spef EM_CEILING_MW=100 \
 	  CHECKS=$(BUILD)/r14/checks
 
-# The 1.6 GHz grade's abstracts against the 1.4 GHz grade's, whole but for
-# the macro names, since both grades have the same grids
-check-lef-grades-r14: lef-views-r14 lef-views-1g6-r14
-	@$(call run_check,lef_match_grades_wga_tile,\
-	  python3 checks/lef_match.py compare --check lef_match_grades_wga_tile \
-	    --reference $(R13_LEF_TILE_r14) --candidate $(R13_LEF_TILE_1g6-r14))
-	@$(call run_check,lef_match_grades_wga_top,\
-	  python3 checks/lef_match.py compare --check lef_match_grades_wga_top \
-	    --reference $(R13_LEF_TOP_r14) --candidate $(R13_LEF_TOP_1g6-r14))
-check-lef-grades-r14: CHECKS := $(BUILD)/1g6_r14/checks
+# The 1.6 GHz grade's abstracts against the 1.4 GHz grade's
+$(eval $(call lef_grades_rules,r14))
 
 # The committed abstracts of release 1.1 against the ones that release
 # 1.1's layouts give now, which needs releases 1.0 and 1.1 laid out
