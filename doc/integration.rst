@@ -812,7 +812,9 @@ The block gates its own clocks. Each tile has 32 integrated clock gates
 (ICGx1_ASAP7_75t_R), one per 32-bit accumulator or shadow word, 384 in a
 copy, and the top's own logic has none. The test enable of every gate is
 ``scan_en``, so scan shifts every flop. You need not gate the block's clocks.
-Both clocks must run while either reset is asserted.
+Both clocks must run while either reset is asserted. Outside a reset, cfg_clk
+may stop while no access is in flight, and core_clk while no record, slice or
+access is in flight.
 
 Resets
 ------

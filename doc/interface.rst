@@ -5,15 +5,19 @@ Catamarca-WGA takes token records on a valid/ready stream at its west edge,
 is configured through a register port on cfg_clk, and drains each finished
 slice at its east edge, 96 bits a cycle. A testbench written from this
 document alone can check every output bit of ``wga_top`` and of ``wga_tile``.
-Figures are for ``LANES`` = 4.
+A figure that depends on ``LANES`` and is not written in terms of it is for
+``LANES`` = 4.
 
 Ports
 -----
 
-A beat or word is transferred at a rising core_clk edge. Every input is driven
-by BUFx2_ASAP7_75t_R and every output carries 5 fF. The budgets below are the
-maximum input and output delays in mode ``func``, and the minimum delays are
-0. In mode ``shift`` every port is held to 50% of the 10 ns period.
+A beat or word is transferred at a rising core_clk edge. stream_valid and
+stream_data may change at any edge, also while stream_ready is low. A beat is
+transferred only at an edge at which stream_valid and stream_ready are both 1.
+Every input is driven by BUFx2_ASAP7_75t_R and every output carries 5 fF. The
+budgets below are the maximum input and output delays in mode ``func``, and
+the minimum delays are 0. In mode ``shift`` every port is held to 50% of the
+10 ns period.
 
 .. list-table:: ``wga_top`` ports
    :header-rows: 1
@@ -84,8 +88,7 @@ maximum input and output delays in mode ``func``, and the minimum delays are
      - 1, 1
      - none
      - west
-     - asynchronous, active low, 50% of its own clock's period into its
-       synchronizer
+     - asynchronous, active low, one core_clk period to the synchronizers
    * - scan_en
      - in
      - 1
@@ -176,8 +179,7 @@ runs at 714 ps, and the 1.6 GHz grade, release 1.2, at 625 ps. Everything
 in this document holds for both. The top's port budgets are the same figures
 in picoseconds in both grades, and the tile's ports keep 50% of the period,
 which is 312.5 ps at 625 ps. The latency N is the same number of edges in
-both, 22 as the testbench measured on release 1.1 (run 13), so a slice
-starts sooner in time at 1.6 GHz.
+both, so a slice starts sooner in time at 1.6 GHz.
 
 The ID reads 0x5747_0204 in both grades. Its version field names a version
 of the register map, and both grades have the same map. A die holds one grade
@@ -190,8 +192,10 @@ Stream records
 --------------
 
 A record is four beats. Bit 191 marks beat 0. Bits 32r+31 to 32r of beat k
-carry z[4r+k], the logit of tile row r and lane k. z and lse are FP32, and h
-is BF16 (hidden columns d = 0 to 15).
+carry z[4r+k], the logit of tile row r and lane k. With LANES below 4, lane l
+of tile row r takes its logit from beat l and is vocabulary row
+B + LANES*r + l, and the logits of beats LANES to 3 are ignored. z and lse are
+FP32, and h is BF16 (hidden columns d = 0 to 15).
 
 .. list-table:: Beat 0
    :header-rows: 1
@@ -256,7 +260,7 @@ For the logit z of tile row r and lane l, in a record whose chunk sampled
 SLICE_BASE = B, g is computed as follows. Integers are unbounded, and x >> n is
 floor(x / 2^n).
 
-1. match = 1 if label = (B + 4r + l) mod 2^17, else 0.
+1. match = 1 if label = (B + LANES*r + l) mod 2^17, else 0.
 2. If z or lse is NaN, g = 0x7FC0. Stop.
 3. fx(x) converts an FP32 value to signed fixed point in units of 2^-24. If
    the exponent field is 0 (zero or subnormal), fx(x) = 0. Otherwise the
@@ -474,13 +478,14 @@ flag. The token with last = 1 also writes each final sum into its shadow
 word.
 
 After its swap each tile shifts its 16 shadow words east, one a cycle, then
-the 48 words it receives from the west. Each row emits 64 words from tile
-column 3, and drain_valid is 1 for exactly 64 consecutive cycles per slice.
-drain_data is all zeros whenever drain_valid is 0. The drain is never
-stalled.
+the 48 words it receives from the west. Each row emits 16*LANES words from
+tile column 3, and drain_valid is 1 for exactly 16*LANES consecutive cycles
+per slice. drain_data is all zeros whenever drain_valid is 0. The drain is
+never stalled.
 
-Word n (0 to 63) of a slice in row r is dW[v][d] for the following indices,
-where B is the SLICE_BASE that the chunk sampled and v is taken modulo 2^17:
+Word n (0 to 16*LANES - 1) of a slice in row r is dW[v][d] for the following
+indices, where B is the SLICE_BASE that the chunk sampled and v is taken
+modulo 2^17:
 
 .. list-table:: Drain order
    :header-rows: 1
@@ -489,13 +494,13 @@ where B is the SLICE_BASE that the chunk sampled and v is taken modulo 2^17:
    * - Quantity
      - Value
    * - Tile column c
-     - 3 - (n >> 4)
+     - 3 - (n div (4*LANES))
    * - Lane l
-     - (n mod 16) >> 2
+     - (n mod (4*LANES)) div 4
    * - Accumulator k
      - n mod 4
    * - Vocabulary row v
-     - B + 4r + l
+     - B + LANES*r + l
    * - Hidden column d
      - 4c + k
 
@@ -504,9 +509,8 @@ Latency, rate and backpressure
 
 If edge E accepts beat 3 of a chunk's final record, the first word of its
 slice is launched at edge E + N, and drain_valid is 1 in the cycle after that
-edge. N is a constant of the design, at most 32 and the same for every
-chunk. The plan's N is 23. The testbench measures N on the workload run and
-prints ``FIGURE chunk_latency_cycles N``.
+edge. N is 22, the same for every chunk. The testbench measures N on the
+workload run and prints ``FIGURE chunk_latency_cycles N``.
 
 The design accepts one record every 4 cycles sustained. The testbench
 measures the cycles per accepted record over the steady window of the
@@ -519,10 +523,11 @@ stream_ready is driven by a register and is low in exactly two cases:
 - For a short chunk. Let P be the edge that accepted beat 3 of the final
   record of the previous drained chunk. Once beats 0 to 2 of a record whose
   last flag is set have been accepted, ready is low at every edge before
-  P + 68, so its beat 3 is accepted at P + 68 at the earliest. A record for
-  which ready is low this way at one edge or more increments the short-chunk
-  count once, when its beat 3 is accepted. A held record that is then cut is
-  not counted. After a core reset there is no previous drained chunk.
+  P + 68, whatever the value of LANES, so its beat 3 is accepted at P + 68 at
+  the earliest. A record for which ready is low this way at one edge or more
+  increments the short-chunk count once, when its beat 3 is accepted. A held
+  record that is then cut is not counted. After a core reset there is no
+  previous drained chunk.
 
 A chunk of 17 records or more at full rate never sees ready low. Because N
 is constant, the slices of consecutive drained chunks start at least 68
@@ -534,7 +539,9 @@ Register port
 The register port is a four-phase request/acknowledge handshake on cfg_clk:
 
 1. The host sets reg_addr, reg_write and reg_wdata and raises reg_req. It
-   holds all three stable until reg_ack rises.
+   holds all three stable until reg_ack rises, or until it lowers reg_req
+   where a cfg reset can meet the access, because a repeated access reads
+   them again.
 2. The request level is synchronized into core_clk (two flops), and the
    access is performed at one core_clk edge, the access edge.
 3. The acknowledge level is synchronized back into cfg_clk. When it rises,
@@ -548,7 +555,8 @@ reg_rdata does not change while reg_ack is high, and it keeps its value until
 the next acknowledge or a cfg reset. With the core out of reset, reg_ack
 rises within 6 cfg_clk cycles after reg_req rises and falls within 6 cfg_clk
 cycles after reg_req falls. For a request raised during a cfg reset, the 6
-cycles count from the end of that reset.
+cycles count from the end of that reset. For a request pending during a core
+reset, they count from the rise of stream_ready.
 
 The address is decoded on all 16 bits. No register has a side effect on read,
 and writes to read-only registers are ignored, so every access can be
@@ -620,16 +628,16 @@ Release 1.1 adds NONFINITE, so that a host can skip a training step whose
 weight gradient holds an infinity or a NaN without reading every drained
 word. It reads NONFINITE before and after the step and compares the two.
 
-- A slice is the 192 words of one drain: 64 consecutive cycles of
+- A slice is the 48*LANES words of one drain: 16*LANES consecutive cycles of
   drain_valid = 1, one word of each tile row a cycle.
 - A word is non-finite when its exponent field (bits 30:23) is 0xFF: an
   infinity or a NaN of either sign, such as 0x7F800000, 0xFF800000 or the
   canonical NaN 0x7FC00000. A word with exponent 0xFE and any significand is
   finite.
 - NONFINITE increments by one for each slice in which at least one word,
-  word 0 to word 63 of any row, is non-finite. A slice with several such
-  words, in one row or in several, counts once. A slice with none leaves the
-  count unchanged, and so does a cycle with drain_valid = 0.
+  word 0 to word 16*LANES - 1 of any row, is non-finite. A slice with several
+  such words, in one row or in several, counts once. A slice with none leaves
+  the count unchanged, and so does a cycle with drain_valid = 0.
 - The count includes a slice no later than 32 core_clk cycles after the
   edge that puts the slice's last word on drain_data.
 - The count is 32 bits wide and wraps from 0xFFFFFFFF to 0. At the fastest
@@ -645,7 +653,8 @@ Resets
 ------
 
 core_rst_n and cfg_rst_n are asynchronous and active low. Both clocks must run
-while either is asserted.
+while either is asserted. Outside a reset, cfg_clk may stop while no access is
+in flight, and core_clk while no record, slice or access is in flight.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -657,8 +666,10 @@ while either is asserted.
    * - Minimum length
      - 8 core_clk cycles
      - 4 cfg_clk cycles
-   * - stream_ready
-     - low, as in section Latency, rate and backpressure
+   * - stream_ready, drain_valid
+     - Within 8 core_clk cycles after core_rst_n falls, stream_ready is low
+       and drain_valid is 0, and stream_ready is 1 within 10 core_clk cycles
+       after core_rst_n rises.
      - unaffected
    * - Stream framing
      - restarts, beat 0 expected
@@ -667,7 +678,7 @@ while either is asserted.
      - open chunk abandoned
      - unaffected
    * - Drain
-     - a slice in progress stops, drain_valid falls
+     - a slice in progress stops
      - unaffected
    * - STATUS, RECORDS, CHUNKS, NONFINITE
      - cleared to 0
@@ -677,7 +688,9 @@ while either is asserted.
      - kept
    * - Register handshake
      - unaffected, no access starts during the reset
-     - restarts, reg_ack and reg_rdata go to 0
+     - restarts. Within 4 cfg_clk cycles after cfg_rst_n falls, reg_ack and
+       reg_rdata are 0. An access performed before then may still raise
+       reg_ack.
 
 A core reset may lose any slice whose drain has not finished when core_rst_n
 falls, in whole or from any word on. The words that do leave are correct and
@@ -762,6 +775,6 @@ Requests that meet
        beat is beat 0 of the first record. An unmarked beat is dropped and
        counts one framing error.
    * - A read of SLICE_BASE before any write after power-up.
-     - The value is unknown.
+     - Bits 16:0 are unknown, and bits 31:17 read 0.
    * - A write to a read-only or unused address.
      - It is ignored and acknowledged, and reg_rdata is loaded with 0.

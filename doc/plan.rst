@@ -69,7 +69,7 @@ The top contains five units:
   label-match bits. Each match bit travels down the pipeline with its logit,
   and no later stage reads the label or SLICE_BASE.
 - Three regeneration pipelines, one beside each tile row, each take one logit
-  a cycle and produce its BF16 g value in 9 stages.
+  a cycle and produce its BF16 g value in 8 stages.
 - The chunk sequencer issues one token of four cycles per complete record to
   tile column 0 of every row, counts records and chunks, and drives
   stream_ready.
@@ -116,28 +116,28 @@ chunk.
      - 0
      - 0
    * - Regeneration of the fourth logit
-     - 9
-     - 9
+     - 8
+     - 8
    * - Into tile column 0
      - 1
-     - 10
+     - 9
    * - Across to tile column 3
      - 3
-     - 13
+     - 12
    * - Fourth hidden value (step 3)
      - 3
-     - 16
+     - 15
    * - Multiplier
      - 2
-     - 18
+     - 17
    * - Adder loop to the last shadow write
      - 4
-     - 22
+     - 21
    * - Drain aligner register
      - 1
-     - 23
+     - 22
 
-The plan uses 23 of the 32 edges. The 9 spare edges may be spent on
+The plan uses 22 of the 32 edges. The 10 spare edges may be spent on
 regeneration stages or boundary registers that the stage balance needs.
 Distance across the array can't be bought with extra stages beyond that.
 
