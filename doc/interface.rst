@@ -160,15 +160,15 @@ In each row the top drives tile column 0 and chains the tiles west to east.
 drain_in of column 0 is tied to 0. The g, h, ctl and rst outputs of column 3
 are left unconnected, and its drain_out feeds the drain aligner.
 
-After its swap a tile drives its 16 shadow words on drain_out, one a cycle,
-and then passes on the next 48 words that reach drain_in, 64 words in all.
-Between drains, drain_out holds the 49th word that reached drain_in, with
-its valid bit. Its data bits change to the next slice's word 0 three edges
-before the next swap, while the valid bit keeps its old value. In a row that
-word is always invalid, because column 0 receives only invalid words and
-each column passes on 48 words. A receiver of a tile driven alone must count
-the 64 words of a drain from its first and must ignore drain_out between
-drains.
+After its swap a tile drives its 4*LANES shadow words on drain_out, one a
+cycle, and then passes on the next 12*LANES words that reach drain_in,
+16*LANES words in all. Between drains, drain_out holds the word that reached
+drain_in after those, with its valid bit. Its data bits change to the next
+slice's word 0 three edges before the next swap, while the valid bit keeps
+its old value. In a row that word is always invalid, because column 0
+receives only invalid words and each column passes on 12*LANES words. A
+receiver of a tile driven alone must count the 16*LANES words of a drain
+from its first and must ignore drain_out between drains.
 
 Speed grades
 ------------
@@ -477,8 +477,8 @@ ctl carries valid, the step, the design's first bit and the record's last
 flag. The token with last = 1 also writes each final sum into its shadow
 word.
 
-After its swap each tile shifts its 16 shadow words east, one a cycle, then
-the 48 words it receives from the west. Each row emits 16*LANES words from
+After its swap each tile shifts its 4*LANES shadow words east, one a cycle,
+then the 12*LANES words it receives from the west. Each row emits 16*LANES words from
 tile column 3, and drain_valid is 1 for exactly 16*LANES consecutive cycles
 per slice. drain_data is all zeros whenever drain_valid is 0. The drain is
 never stalled.

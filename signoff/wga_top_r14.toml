@@ -1,6 +1,6 @@
 # Release 1.4 of the top, 1.4 GHz grade, laid out whole from release 1.1's RTL
-# with twelve tiles of the release and the grid designed for
-# electromigration
+# with release 1.4's lane and short-chunk mends, twelve tiles of the release
+# and the grid designed for electromigration
 include = "signoff/wga_top_r14.limits.toml"
 design = "build/r14/src/wga_top_r14.json"
 
