@@ -19,11 +19,13 @@ RESIDUE_BITS = FRACTION_BITS - SEGMENT_BITS
 # stream and slice shape
 BEATS = 4
 LANES = 4
+LANE_COUNTS = (2, 3, 4)
 STEPS = 4
 TILE_ROWS = 3
 TILE_COLUMNS = 4
+LOGITS = BEATS * TILE_ROWS
 ROWS = LANES * TILE_ROWS
-COLUMNS = LANES * TILE_COLUMNS
+COLUMNS = STEPS * TILE_COLUMNS
 SLICE_WORDS = TILE_COLUMNS * LANES * STEPS
 LABEL_MASK = (1 << 17) - 1
 MARKER_BIT = 191
@@ -260,7 +262,7 @@ def pack_record(record):
     for k in range(BEATS):
         word = 0
         for r in range(TILE_ROWS):
-            word |= record.z[4 * r + k] << (32 * r)
+            word |= record.z[BEATS * r + k] << (32 * r)
         if k == 0:
             word |= record.lse << 96
             word |= (record.label & LABEL_MASK) << 128
@@ -276,10 +278,10 @@ def pack_record(record):
 
 def unpack_record(beats):
     """Record fields from four beats, reserved bits ignored."""
-    z = [0] * ROWS
+    z = [0] * LOGITS
     for k in range(BEATS):
         for r in range(TILE_ROWS):
-            z[4 * r + k] = (beats[k] >> (32 * r)) & 0xFFFFFFFF
+            z[BEATS * r + k] = (beats[k] >> (32 * r)) & 0xFFFFFFFF
     h = []
     for d in range(COLUMNS):
         beat, low = h_position(d)
@@ -294,16 +296,26 @@ def unpack_record(beats):
     )
 
 
+def logit_index(row, lane):
+    """Index in z of the logit of tile row row and lane lane, at any LANES."""
+    return BEATS * row + lane
+
+
 def slice_words(accumulators):
-    """Drain words of one slice, 96 bits each, in drain order."""
+    """Drain words of one slice, 96 bits each, in drain order.
+
+    accumulators holds one list of COLUMNS sums for each vocabulary row
+    lanes * r + l, so its length gives the lane count.
+    """
+    lanes = len(accumulators) // TILE_ROWS
     words = []
-    for n in range(SLICE_WORDS):
-        column = TILE_COLUMNS - 1 - n // (LANES * STEPS)
-        lane = n % (LANES * STEPS) // STEPS
+    for n in range(TILE_COLUMNS * lanes * STEPS):
+        column = TILE_COLUMNS - 1 - n // (lanes * STEPS)
+        lane = n % (lanes * STEPS) // STEPS
         step = n % STEPS
         word = 0
         for r in range(TILE_ROWS):
-            word |= accumulators[LANES * r + lane][STEPS * column + step] << (32 * r)
+            word |= accumulators[lanes * r + lane][STEPS * column + step] << (32 * r)
         words.append(word)
     return words
 
@@ -317,20 +329,32 @@ class WgaModel:
 
     Feed accepted beats in order with beat() and register writes with
     write(); each beat that completes a chunk's final record returns that
-    chunk's slice (64 words of 96 bits in drain order), which is also kept
-    in slices. The model has no notion of time. A slice is produced at the
-    swap, so a core reset during its drain truncates it in the design only.
+    chunk's slice (16 * lanes words of 96 bits in drain order), which is
+    also kept in slices. The model has no notion of time. A slice is
+    produced at the swap, so a core reset during its drain truncates it in
+    the design only.
+
+    lanes is the design's LANES, 2 to 4. Lane l of tile row r takes the
+    logit z[4r + l] from beat l and is vocabulary row lanes * r + l of the
+    slice, and the logits of beats lanes to 3 are ignored.
 
     The short-chunk count assumes that the stream runs at full rate: one
     beat accepted every cycle with no bubble and no register access in
-    between. A chunk is then short when its final record's beat 3 is fewer
-    than 68 accepted beats after beat 3 of the previous drained chunk's
+    between. A chunk's final record is held when its beat 3 would come
+    fewer than 68 accepted beats after beat 3 of the previous drained
+    chunk's final record. The beat after its beat 2, its beat 3 or a marked
+    beat that cuts it, then counts as the 68th. A held record makes its
+    chunk short when it completes, and a held record that is cut is not
+    counted. A chunk is short only after a short stretch since the previous
     final record (fewer than 17 complete records, when no beat is dropped).
     The first chunk drained after power-up or a core reset is never short.
     With bubbles the design can see fewer short chunks than this count.
     """
 
-    def __init__(self):
+    def __init__(self, lanes=LANES):
+        if lanes not in LANE_COUNTS:
+            raise ModelError(f"LANES of {lanes} is not one of {LANE_COUNTS}")
+        self.lanes = lanes
         self.slice_base = None
         self.slices = []
         self.abandoned = 0
@@ -353,6 +377,7 @@ class WgaModel:
         self.record_base = None
         self.accumulators = None
         self.beats_since_swap = None
+        self.held = False
 
     def write(self, address, data):
         if address == ADDRESS_SLICE_BASE:
@@ -360,7 +385,7 @@ class WgaModel:
 
     def read(self, address):
         if address == ADDRESS_ID:
-            return ID_VALUE
+            return ID_VALUE - LANES + self.lanes
         if address == ADDRESS_SLICE_BASE:
             return self.slice_base or 0
         if address == ADDRESS_STATUS:
@@ -383,8 +408,12 @@ class WgaModel:
         self.chunk_start = True
 
     def beat(self, value):
+        held = self.held
+        self.held = False
         if self.beats_since_swap is not None:
             self.beats_since_swap += 1
+        if held:
+            self.beats_since_swap = DRAIN_WINDOW_BEATS
         marked = (value >> MARKER_BIT) & 1
 
         # stray beat or cut record
@@ -406,12 +435,20 @@ class WgaModel:
 
         self.partial.append(value)
         if len(self.partial) < BEATS:
+            self.held = self.final_beat_held()
             return None
         record = unpack_record(self.partial)
         self.partial = []
-        return self.complete(record)
+        return self.complete(record, held)
 
-    def complete(self, record):
+    def final_beat_held(self):
+        """True when beat 3 of the partial record must wait for the drain."""
+        if len(self.partial) != BEATS - 1 or self.beats_since_swap is None:
+            return False
+        last = (self.partial[0] >> 146) & 1
+        return bool(last) and self.beats_since_swap + 1 < DRAIN_WINDOW_BEATS
+
+    def complete(self, record, held=False):
         self.records += 1
         first = self.chunk_start
         if record.first != int(first):
@@ -421,16 +458,18 @@ class WgaModel:
         self.chunk_open = True
         self.chunk_start = False
 
-        # regenerate g per row
+        # regenerate g per vocabulary row
+        rows = self.lanes * TILE_ROWS
         g = []
-        for v in range(ROWS):
+        for v in range(rows):
             match = record.label == (self.chunk_base + v) & LABEL_MASK
-            g.append(softmax_grad(record.z[v], record.lse, match))
+            z = record.z[logit_index(v // self.lanes, v % self.lanes)]
+            g.append(softmax_grad(z, record.lse, match))
 
         # accumulate, the first token adds to +0
         if first:
-            self.accumulators = [[0] * COLUMNS for _ in range(ROWS)]
-        for v in range(ROWS):
+            self.accumulators = [[0] * COLUMNS for _ in range(rows)]
+        for v in range(rows):
             row = self.accumulators[v]
             for d in range(COLUMNS):
                 row[d] = add_fp32(row[d], mul_bf16(g[v], record.h[d]))
@@ -439,9 +478,8 @@ class WgaModel:
             return None
 
         # swap and drain
-        if self.beats_since_swap is not None:
-            if self.beats_since_swap < DRAIN_WINDOW_BEATS:
-                self.short_chunks += 1
+        if held:
+            self.short_chunks += 1
         self.beats_since_swap = 0
         self.chunks += 1
         self.chunk_open = False

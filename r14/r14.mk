@@ -1,8 +1,10 @@
 # Release 1.4: electromigration closure of both grades
 #
 # Both grades are laid out again from release 1.3's sources with release
-# 1.4's patches on top: the cells that draw the most current get via stacks
-# of their own (r14/stacks.patch, with the 1.6 GHz grade's settings in
+# 1.4's patches on top: the lane and short-chunk mends of the RTL
+# (r14/rtl.patch) with the bench's cases at two and three lanes
+# (r14/bench.patch), and via stacks of their own for the cells that draw
+# the most current (r14/stacks.patch, with the 1.6 GHz grade's settings in
 # r14/grade_1g6/). The top's bump-fed drop and EM check draw each tile's
 # current at its landings, from the tile's analysis abstract. Every rule
 # is release 1.3's, made for the grades r14 and 1g6-r14 with their own
@@ -62,12 +64,19 @@ check-lef-reference: lef-views-r11
 	  echo "CHECK lef_reference PASS")
 check-lef-reference: CHECKS := $(BUILD)/checks
 
-# The released testbench on release 1.4's RTL, which is release 1.1's, with
-# sign-off's mutant and coverage checks at both levels of the 1.4 GHz grade;
-# the 1.6 GHz grade's RTL is the same, so its run reads the bench alone.
+# The testbench on release 1.4's RTL, with sign-off's mutant and coverage
+# checks at both levels of the 1.4 GHz grade; the 1.6 GHz grade's RTL is
+# the same, so its run reads the bench alone.
 .PHONY: bench-mutants-r14
 bench-mutants-r14: sources-r14
 	@$(call run,bench-tile-mutants-r14,$(BUILD)/signoff/wga_tile_r14.mutants.log,\
 	  signoff run signoff/wga_tile_r14.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/wga_tile_r14.mutants)
 	@$(call run,bench-top-mutants-r14,$(BUILD)/signoff/wga_top_r14.mutants.log,\
 	  signoff run signoff/wga_top_r14.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/wga_top_r14.mutants)
+
+# The bench at two and three lanes, in Verilator and the simulator, on
+# release 1.4's RTL with LANES set in a copy of the package and the model's
+# cases for that lane count
+.PHONY: bench-lanes-r14
+bench-lanes-r14: sources-r14
+	@$(call run,bench-lanes-r14,$(BUILD)/bench_lanes/r14.log,tests/bench_lanes.sh $(BUILD)/r14/src)

@@ -28,6 +28,7 @@ ir-landings-r14     3  route-top-r14
 ir-landings-1g6-r14 3  route-top-1g6-r14
 bench-mutants-r14   7  sources-r14
 bench-1g6-r14       4  sources-1g6-r14
+bench-lanes-r14     4  sources-r14
 checks-r14          3  route-tile-r14 route-top-r14
 checks-1g6-r14      3  route-tile-1g6-r14 route-top-1g6-r14
 em-tile-r14         1  ir-landings-r14

@@ -23,7 +23,9 @@ from wga_model import (  # noqa: E402
     ADDRESS_STATUS,
     EXP2_TABLE,
     FX_MAX,
+    LANE_COUNTS,
     LOG2E,
+    ModelError,
     Record,
     WgaModel,
     add_fp32,
@@ -586,20 +588,165 @@ def test_reset_and_short_chunks():
     assert model.abandoned == 1
 
 
-CASE_NAMES = sorted(path.stem for path in (ROOT / "tests" / "cases").glob("*.beats"))
+def test_held_record_cut():
+    rng = random.Random(SEED + 8)
+
+    def feed(model, record, keep=4):
+        for beat in pack_record(record)[:keep]:
+            model.beat(beat)
+
+    # a one-record chunk, a final record held after beat 2 and cut, and a
+    # one-record chunk whose beat 3 comes 71 beats after the first chunk's
+    model = WgaModel()
+    model.write(ADDRESS_SLICE_BASE, 0x40)
+    feed(model, realistic(rng, 1, 1))
+    feed(model, realistic(rng, 1, 1), keep=3)
+    assert model.held
+    feed(model, realistic(rng, 1, 1))
+    assert (model.chunks, model.framing_errors, model.short_chunks) == (2, 1, 0)
+    assert model.read(ADDRESS_STATUS) == 0x000100
+
+    # the held record that completes counts once
+    model = WgaModel()
+    model.write(ADDRESS_SLICE_BASE, 0x40)
+    feed(model, realistic(rng, 1, 1))
+    feed(model, realistic(rng, 1, 1))
+    feed(model, realistic(rng, 1, 1))
+    assert (model.chunks, model.framing_errors, model.short_chunks) == (3, 0, 2)
+
+
+def test_short_chunks_case():
+    events = gen_cases.read_beats(ROOT / "tests" / "cases" / "short_chunks.beats")
+    beats = [event[1] for event in events if event[0] == "beat"]
+    marked = [n for n, beat in enumerate(beats) if beat >> 191]
+
+    # record 1 is final and cut after beat 2, at full rate after record 0
+    assert marked[:3] == [0, 4, 7]
+    assert (beats[4] >> 146) & 1
+
+    # records 20 and 45, where the reset runs place resets, are held
+    model = WgaModel()
+    held = set()
+    record = -1
+    for event in events:
+        if event[0] == "write":
+            model.write(event[1], event[2])
+            continue
+        record += event[1] >> 191
+        model.beat(event[1])
+        if model.held:
+            held.add(record)
+    assert held >= {1, 20, 45}
+    assert 24 not in held
+    assert (model.framing_errors, model.short_chunks) == (1, 3)
+
+
+def lane_mapping_slices(lanes, offsets):
+    """Slices of one-record chunks with z[i] = -(i + 1)/4, lse 0, h = 1 and
+    the label at each offset from SLICE_BASE."""
+    base = 0x1FFFD
+    z = [gen_cases.f32(-(i + 1) / 4) for i in range(12)]
+    model = WgaModel(lanes)
+    model.write(ADDRESS_SLICE_BASE, base)
+    for offset in offsets:
+        label = (base + offset) & 0x1FFFF
+        record = Record(z=z, lse=0, label=label, first=1, last=1, h=[0x3F80] * 16)
+        for beat in pack_record(record):
+            model.beat(beat)
+    return z, model.slices
+
+
+def test_lane_words():
+    _, slices = lane_mapping_slices(2, [0x10000])
+    words = slices[0]
+    assert len(words) == 32
+    assert [(words[4] >> (32 * r)) & 0xFFFFFFFF for r in range(3)] == [0x3F1B0000, 0x3E640000, 0x3DA80000]
+
+    # word n holds the g of lane (n mod 4 lanes) div 4, from beat l
+    for lanes in LANE_COUNTS:
+        z, slices = lane_mapping_slices(lanes, [0x10000])
+        words = slices[0]
+        assert len(words) == 16 * lanes
+        for n, word in enumerate(words):
+            lane = n % (4 * lanes) // 4
+            for r in range(3):
+                expected = softmax_grad(z[4 * r + lane], 0, False) << 16
+                assert (word >> (32 * r)) & 0xFFFFFFFF == expected, (lanes, n, r)
+
+
+def test_lane_label_compares():
+    offsets = list(range(12))
+    for lanes in LANE_COUNTS:
+        _, slices = lane_mapping_slices(lanes, [0x10000] + offsets)
+        far = slices[0]
+        for offset, words in zip(offsets, slices[1:]):
+            fired = {(r, n % (4 * lanes) // 4) for n in range(16 * lanes) for r in range(3)
+                     if (words[n] ^ far[n]) >> (32 * r) & 0xFFFFFFFF}
+            expected = {divmod(offset, lanes)} if offset < 3 * lanes else set()
+            assert fired == expected, (lanes, offset, sorted(fired))
+
+    # the issue's rows at two lanes: B + 0 to B + 5, none above
+    _, slices = lane_mapping_slices(2, [0x10000] + offsets)
+    fired = [offset for offset, words in zip(offsets, slices[1:]) if words != slices[0]]
+    assert fired == [0, 1, 2, 3, 4, 5]
+
+
+def test_lane_ignored_beats():
+    rng = random.Random(SEED + 9)
+    for lanes in (2, 3):
+        records = [realistic(rng, int(t == 0), int(t == 2)) for t in range(3)]
+        changed = []
+        for record in records:
+            z = list(record.z)
+            for r in range(3):
+                for k in range(lanes, 4):
+                    z[4 * r + k] = rng.getrandbits(32)
+            changed.append(Record(z=z, lse=record.lse, label=record.label, first=record.first,
+                                  last=record.last, h=record.h))
+        results = []
+        for chunk in (records, changed):
+            model = WgaModel(lanes)
+            model.write(ADDRESS_SLICE_BASE, 0)
+            for record in chunk:
+                for beat in pack_record(record):
+                    model.beat(beat)
+            results.append(model.slices)
+        assert results[0] == results[1]
+
+
+def test_lane_counts():
+    for lanes in LANE_COUNTS:
+        assert WgaModel(lanes).read(ADDRESS_ID) & 0xFF == lanes
+    for lanes in (0, 1, 5, 8):
+        with pytest.raises(ModelError):
+            WgaModel(lanes)
+
+
+CASE_DIRECTORY = ROOT / "tests" / "cases"
+CASE_NAMES = sorted(str(path.relative_to(CASE_DIRECTORY).with_suffix(""))
+                    for path in CASE_DIRECTORY.rglob("*.beats"))
 
 
 def test_cases_present():
     assert CASE_NAMES, "no case files in tests/cases"
+    for lanes in LANE_COUNTS:
+        folder = gen_cases.lane_directory(CASE_DIRECTORY, lanes)
+        assert (folder / "labels.beats").is_file(), folder
+
+
+def case_lanes(name):
+    """LANES of a case, from its lane set's folder."""
+    folder = Path(name).parent.name
+    return int(folder.removeprefix("lanes")) if folder else 4
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
 def test_case_files(name):
-    directory = ROOT / "tests" / "cases"
+    directory = CASE_DIRECTORY
     for suffix in (".beats", ".drain", ".meta"):
         first_line = (directory / f"{name}{suffix}").read_text().splitlines()[0]
         assert first_line.startswith("# generated by model/gen_cases.py")
-    model = WgaModel()
+    model = WgaModel(case_lanes(name))
     words = [word for words in model.feed(gen_cases.read_beats(directory / f"{name}.beats"))
              for word in words]
     assert words == gen_cases.read_words(directory / f"{name}.drain")
