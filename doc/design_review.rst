@@ -526,7 +526,7 @@ so the layout keeps those itself.
        set beside the tile's own run.
      - run 23: the landings take 0.70 to 1.19 times their current in the
        tile's own run, against 0 to 107 times before; the EM check and the
-       bump-fed drop of both tops on release 1.4 (run 25)
+       bump-fed drop of both tops on release 1.4 (runs 25 and 27)
      - closed for the analysis, run 23; the tops' EM is row C3's and
        R1's
    * - C2
@@ -539,11 +539,11 @@ so the layout keeps those itself.
        the script sums each span's cell currents at its ends and gives a
        stack to the cell with the largest share of any end over 15 uA.
      - the per-cell tables of run 23, and the EM check of both tiles and
-       strips (runs 24 and 25)
+       strips (runs 24, 25 and 27)
      - open: the 1.4 GHz tile passes; the 1.6 GHz tile's V1 cuts under its
        largest leaves read 1.99 MA/cm\ :sup:`2`, the tops' V1 cuts under
-       the stacks of the cells that draw the most 2.84 and 3.27, and the
-       strips' rails 2.08 and 2.41 (run 25), listed misses
+       the stacks of the cells that draw the most 2.77 and 4.10, and the
+       strips' rails 1.86 and 2.72 (run 27), listed misses
    * - C3
      - Bump landing zones would tie the top to one bump lattice and its
        parity.
@@ -555,7 +555,7 @@ so the layout keeps those itself.
      - run 23: with the corrected analysis the 1.4 GHz top has no M8 or M9
        element over the limit and the 1.6 GHz top one M8 element at 1.82;
        the misses left above M6 are strip M7 straps, which zones would not
-       relieve (release 1.4 reads the M8 element at 1.81 in run 25)
+       relieve (release 1.4 reads the M8 element at 1.82 in run 27)
      - closed: no zones are drawn, so the top stays free of the lattice
    * - C4
      - At 1.6 GHz the tile has no area for more clock buffers: it stands at
@@ -566,4 +566,4 @@ so the layout keeps those itself.
      - the floorplan check and the EM check on the 1.6 GHz tile
      - open: the tile keeps its cells (71.9%, the floorplan check passes)
        and its rails pass, but the V1 cuts under its BUFx12f leaves read
-       1.99 (run 25), a listed miss
+       1.99 (runs 25 and 27), a listed miss

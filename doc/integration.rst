@@ -226,9 +226,12 @@ judging them, and your own AC rules decide.
 Release 1.4: electromigration closure, not released
 ---------------------------------------------------
 
-Release 1.4 is built and signed off at all four levels (run 25) but not
-released; take release 1.3.1 until it is. For your planning: release 1.4
-keeps every pin, the outline and the supply grid of release 1.3. Its tile's
+Release 1.4 is built and signed off at all four levels (run 27) but not
+released; take release 1.3.1 until it is. Its RTL mends two faults of
+release 1.3.1, the lanes of a part built with two or three lanes and the
+short-chunk count (*Catamarca-WGA releases*, section Known weaknesses).
+For your planning: release 1.4 keeps every pin, the outline and the supply
+grid of release 1.3. Its tile's
 M6 supply pins and the top's M8 and M9 supply pins are release 1.3's, and
 the LEF match checks hold every signal pin to release 1.1's and the two
 grades' abstracts to each other. Inside, the cells that draw the most carry
@@ -238,7 +241,7 @@ bump lattice to the block beyond release 1.3's: each bump lands on strap
 crossings of its own net wherever a 50 um array with 25 um pads falls.
 
 .. list-table:: Worst supply current density a layer at the ceiling,
-   release 1.4 (run 25), MA/cm\ :sup:`2`, against 1.8
+   release 1.4 (run 27), MA/cm\ :sup:`2`, against 1.8
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -249,59 +252,59 @@ crossings of its own net wherever a 50 um array with 25 um pads falls.
      - Top, 1.6 GHz
    * - M1
      - 1.13
-     - 1.68
+     - 1.63
      - 1.34
-     - 1.93
+     - 2.42
    * - M2
      - 1.68
-     - 2.08
+     - 1.86
      - 1.70
-     - 2.41
+     - 2.72
    * - M4 (shunts)
      - 0.30
-     - 0.76
+     - 0.59
      - 0.40
-     - 0.68
+     - 0.78
    * - M5
      - 0.50
      - 1.45
      - 0.56
-     - 1.75
+     - 1.61
    * - M6
      - 0.58
-     - 1.81
+     - 1.72
      - 0.71
-     - 1.91
+     - 2.07
    * - M7
      - none
-     - 2.52
+     - 2.57
      - none
-     - 2.91
+     - 2.90
    * - M8
      - none
      - 1.62
      - none
-     - 1.81
+     - 1.82
    * - M9
      - none
      - 1.49
      - none
-     - 1.69
+     - 1.70
    * - V1
      - 1.69
-     - 2.84
+     - 2.77
      - 1.99
-     - 3.27
+     - 4.10
    * - V2, V3, V4
      - 0.90, 0.90, 0.81
-     - 0.96, 0.96, 1.67
+     - 1.07, 1.07, 1.54
      - 1.00, 1.00, 0.93
-     - 1.14, 1.14, 1.74
+     - 1.22, 1.22, 1.76
    * - V5 to V8
      - 0.28 (V5); landings 0.38
      - 0.95 at most
      - 0.35 (V5); landings 0.41
-     - 1.11 at most
+     - 1.07 at most
 
 The top's figures draw each tile's current at the landings of the top's M7
 straps on it, with each landing's share from the tile's own run, as

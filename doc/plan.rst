@@ -1404,7 +1404,7 @@ without added area, and the tree keeps release 1.3's clustering: the
 the shunts carry, and lifting it would bring back leaves of about 53 uA,
 whose share on the rails alone is over a pair's 17 uA. The largest leaves,
 BUFx12f of 33 to 39 uA, are what the 1.6 GHz tile still fails at: the V1
-cuts under their stacks carry up to 1.99 MA/cm\ :sup:`2` (run 25). Bounding
+cuts under their stacks carry up to 1.99 MA/cm\ :sup:`2` (runs 25 and 27). Bounding
 a leaf's current further needs smaller leaves, and so more of them, which
 the tile's area does not allow; release 1.4 lists the miss.
 
@@ -1419,7 +1419,7 @@ M8 straps over the bump; landing zones of M8 and M9 would not relieve
 them, so none are drawn, and the bump lattice stays free of the top.
 
 The strip's M7 straps near the bumps are thus release 1.4's upper-grid
-miss at both tops (2.52 and 2.91 MA/cm\ :sup:`2`, run 25). Each carries
+miss at both tops (2.57 and 2.90 MA/cm\ :sup:`2`, run 27). Each carries
 the strip's current from an M6 strap of its net up to the M8 strap over a
 bump, 0.475 um above it, along 0.7 um of M7. Setting the strip's M6 straps
 under the M8 straps of their net near the bumps, so that the M6 to M7 and

@@ -1,7 +1,8 @@
 Catamarca-WGA releases
 ======================
 
-Every release of Catamarca-WGA builds from this repository. This page tells
+Every release of Catamarca-WGA builds from this repository, release 1.4
+at this commit and the earlier releases at commit ff87afc. This page tells
 what each release holds, how it was signed off, and what is known to be
 weak in it. The README gives the current figures of both speed grades.
 
@@ -9,11 +10,11 @@ Release 1.4, not released: electromigration closure
 ---------------------------------------------------
 
 Release 1.4 lays out both grades again from release 1.3's sources to close
-release 1.3.1's EM misses, with the function, outlines, signal pins, modes,
-tests, power window and ceilings, EM limit and feeds of release 1.3
-(section Release 1.4 of *Catamarca-WGA plan*). It is built and signed off
-(run 25, sources of commit 91f2deb) but not released, and release 1.3.1
-stays the latest.
+release 1.3.1's EM misses, with the outlines, signal pins, modes, power
+window and ceilings, EM limit and feeds of release 1.3 (section Release 1.4
+of *Catamarca-WGA plan*), and mends two faults of release 1.1's RTL. It is
+built and signed off (run 27, sources of commit a01cb01) but not released,
+and release 1.3.1 stays the latest.
 
 What changed:
 
@@ -35,36 +36,61 @@ What changed:
   stacks at both ends of the span, or an M5 strap to an M6 strap where the
   span has one grid stack (``flow/common/cell_stacks.tcl``). Four designs
   were laid out (run 24).
+- With LANES below 4, each lane takes its logit from its own beat and is
+  vocabulary row B + LANES*r + l, as *Catamarca-WGA ports and registers*
+  states; the label compares stay inside the match vector, and a tile's
+  drain ends after its 16*LANES words (``r14/rtl.patch``). At four lanes
+  the logic is unchanged, and the tile's netlist is the same.
+- The short-chunk count is taken at the edge that accepts beat 3 of a held
+  final record, and a record that is cut or meets a core reset is not
+  counted.
+- The bench runs at two and three lanes against the model's cases for
+  those lane counts (``tests/bench_lanes.sh``, ``make bench-lanes-r14``),
+  and its short_chunks case holds a final record that is held and then
+  cut (run 27).
 
-Run 25 gave SIGNOFF PASS at all four levels and every own check passing but
+Run 27 gave SIGNOFF PASS at all four levels and every own check passing but
 EM; the drops at the ceilings are 0.098% and 0.105% at the tiles' landings
-and 0.846% and 0.944% at the bumps. On EM, every level's worst element and
-the count over the limit fall against release 1.3.1 under the same
-analysis: the 1.4 GHz tile passes (1.69 MA/cm\ :sup:`2`), the 1.6 GHz tile
-falls from 2.59 to 1.99 (50 elements over to 2), the 1.4 GHz top from 2.85
-to 2.84 (98 to 16) and the 1.6 GHz top from 3.40 to 3.27 (209 to 41).
+and 0.855% and 0.961% at the bumps. On EM, against release 1.3.1 under the
+same analysis, the 1.4 GHz tile passes (1.69 MA/cm\ :sup:`2`), the 1.6 GHz
+tile falls from 2.59 to 1.99 (50 elements over to 2) and the 1.4 GHz top
+from 2.85 to 2.77 (98 to 11). The 1.6 GHz top has fewer elements over the
+limit (209 to 47), but its worst rises from 3.40 to 4.10, a V1 cut under a
+clock trunk buffer's stack that has one cut in this layout.
 
 Why it is not released:
 
 - The release needs one clean ``make signoff`` of a checkout and the
-  release bars; run 25 ran the same steps side by side in a working tree,
+  release bars; run 27 ran the same steps side by side in a working tree,
   and the bars were not run.
 - It is not better than release 1.3.1 on everything that EM judges: the
-  tops' worst V1 cuts rise from 2.65 and 2.85 to 2.84 and 3.27, under the
-  stacks of the cells that draw the most. Its setup and hold margins are
-  smaller too, all within their limits: flat setup at 1.6 GHz +10.9 ps
-  against +26.3, flat hold +6.1 and +5.6 ps against +11.2 and +10.0, and
-  the 1.6 GHz top's hold at sign-off +7.3 ps against +10.0.
+  tops' worst V1 cuts rise from 2.65 and 2.85 to 2.77 and 4.10, under the
+  stacks of the cells that draw the most. Some timing margins are smaller
+  too, all within their limits: flat setup at 1.6 GHz +2.3 ps against
+  +26.3, flat hold +10.6 and +9.3 ps against +11.2 and +10.0, and the
+  1.6 GHz top's hold at sign-off +9.1 ps against +10.0.
 
 Known weaknesses of release 1.4:
 
 - The tops' V1 cuts under the stacks of clock trunk buffers and pairs of
-  leaves, the strips' M2 rails (2.08 and 2.41) and the 1.6 GHz tile's V1
-  cuts under its largest leaves (1.99) fail the EM limit.
+  leaves, the strips' M2 rails (1.86 and 2.72) and the 1.6 GHz tile's V1
+  cuts under its largest leaves (1.99) fail the EM limit. How many V1 cuts
+  a stack gets depends on where its cell stands: the 1.6 GHz trunk buffer
+  at the strip's east edge has one in run 27's layout and had two in run
+  25's.
 - The strip's M7 straps near the bumps carry the strip's current up from
-  an M6 strap to the M8 strap over a bump along 0.7 um of M7 (2.52 and
-  2.91); setting those M6 straps under the M8 straps of their net would
+  an M6 strap to the M8 strap over a bump along 0.7 um of M7 (2.57 and
+  2.90); setting those M6 straps under the M8 straps of their net would
   stack the vias, a change of the top's grid.
+- The 1.4 GHz control strip is filled to 67.9%, 0.1 point inside the
+  floorplan check's 66% within 2 points, and the fill moves with each
+  synthesis of the top: another form of the match select gave 68.3% (run
+  27).
+- The 1.6 GHz grade's flat setup is +2.3 ps.
+- The released bench's resets run (+seed=7) fails in the four-state
+  simulator at every lane count: it reads SLICE_BASE before any write and
+  fails on the unknown bits that the ports document allows. Verilator's
+  two-state runs, which sign-off takes, pass.
 - A cell's current in the layout session comes from the flow's power at
   the slow corner times 1.30 for clock cells and larger registers, and
   from a density for the rest, calibrated on run 22's 1.6 GHz tile; the EM
@@ -586,6 +612,18 @@ Closed in releases 1.0 and 1.1
 
 Known weaknesses
 ----------------
+
+Releases 1.0 to 1.3.1:
+
+- Built with two or three lanes, the last lane takes beat 3's logit and
+  the label compares use the beat number, so the weight gradients are
+  wrong; row 2's last lane matches no label. Four lanes, the only count
+  that was laid out, are right.
+- The short-chunk count rises when the hold starts, up to 64 cycles before
+  the held record's beat 3 is accepted, and counts a held record that is
+  then cut.
+
+Release 1.4 mends both.
 
 Release 1.2:
 

@@ -277,6 +277,15 @@ WNS and hold are at SS and FF after the stage reached.
      - 0
      - 0
      - every layout equal to run 22's
+   * - 27
+     - release 1.4 with the lane and short-chunk mends, four levels
+     - SIGNOFF PASS
+     - 1.4 GHz tile +35.2, top +90.2; 1.6 GHz tile +17.7, top +33.4
+     - 0
+     - +9.8, +14.2; +7.9, +9.1
+     - 0
+     - 0
+     - tile 70.8%, 71.9%; control strip 67.9%, 67.5%
 
 Layout pictures: ``images/wga_tile_routed.png`` and
 ``images/wga_top_routed.png``, both from run 12, drawn by ``make images``,
@@ -294,8 +303,9 @@ of release 1.3.1 from run 22, the other three from run 20, whose databases
 run 22 rebuilt unchanged.
 ``images/wga_tile_r14_routed.png``, ``images/wga_top_r14_routed.png``,
 ``images/wga_tile_1g6_r14_routed.png`` and
-``images/wga_top_1g6_r14_routed.png`` show release 1.4's routed levels of
-run 25, drawn by ``make images-r14`` and ``make images-1g6-r14``. ``r23/``
+``images/wga_top_1g6_r14_routed.png`` show release 1.4's routed levels,
+drawn by ``make images-r14`` and ``make images-1g6-r14``: the tops from run
+27, the tiles from run 25, whose layouts run 27 rebuilt unchanged. ``r23/``
 holds run 23's tables: each landing's current in the tops' runs against the
 tile's own, and the cells behind each failing rail element.
 ``stage_delay.txt`` and ``fanout.txt`` are the hand-over reports of run 12,

@@ -133,20 +133,20 @@ wga_top_1g6_r13,timed_endpoints,18866
 wga_top_1g6_r13,wire_length_um,160181
 wga_top_1g6_r14,bench_chunk_latency_cycles,22
 wga_top_1g6_r14,bench_record_cycles,4
-wga_top_1g6_r14,cell_area_um2,3783.13
+wga_top_1g6_r14,cell_area_um2,3815.43
 wga_top_1g6_r14,chunk_latency_spread_cycles,0
 wga_top_1g6_r14,core_area_um2,44369.9
 wga_top_1g6_r14,die_area_um2,45285.9
 wga_top_1g6_r14,excepted_endpoints,4387
 wga_top_1g6_r14,exceptions,11
-wga_top_1g6_r14,hold_slack_ns,0.007303
+wga_top_1g6_r14,hold_slack_ns,0.009102
 wga_top_1g6_r14,max_delays_ns,10.625
 wga_top_1g6_r14,period_ns,0.625
-wga_top_1g6_r14,power_mw,134.633
-wga_top_1g6_r14,setup_slack_ns,0.031755
-wga_top_1g6_r14,synth_cells,20586
+wga_top_1g6_r14,power_mw,134.856
+wga_top_1g6_r14,setup_slack_ns,0.033402
+wga_top_1g6_r14,synth_cells,20915
 wga_top_1g6_r14,timed_endpoints,18866
-wga_top_1g6_r14,wire_length_um,162495
+wga_top_1g6_r14,wire_length_um,161052
 wga_top_eco,bench_chunk_latency_cycles,22
 wga_top_eco,bench_record_cycles,4
 wga_top_eco,cell_area_um2,3822.5
@@ -181,17 +181,17 @@ wga_top_r13,timed_endpoints,18866
 wga_top_r13,wire_length_um,155947
 wga_top_r14,bench_chunk_latency_cycles,22
 wga_top_r14,bench_record_cycles,4
-wga_top_r14,cell_area_um2,3836.41
+wga_top_r14,cell_area_um2,3847.31
 wga_top_r14,chunk_latency_spread_cycles,0
 wga_top_r14,core_area_um2,44369.9
 wga_top_r14,die_area_um2,45285.9
 wga_top_r14,excepted_endpoints,4387
 wga_top_r14,exceptions,11
-wga_top_r14,hold_slack_ns,0.011896
+wga_top_r14,hold_slack_ns,0.014166
 wga_top_r14,max_delays_ns,10.714
 wga_top_r14,period_ns,0.714
-wga_top_r14,power_mw,118.751
-wga_top_r14,setup_slack_ns,0.089958
-wga_top_r14,synth_cells,20700
+wga_top_r14,power_mw,118.631
+wga_top_r14,setup_slack_ns,0.090228
+wga_top_r14,synth_cells,20584
 wga_top_r14,timed_endpoints,18866
-wga_top_r14,wire_length_um,155183
+wga_top_r14,wire_length_um,158674
