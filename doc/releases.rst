@@ -60,9 +60,8 @@ clock trunk buffer's stack that has one cut in this layout.
 
 Why it is not released:
 
-- The release needs one clean ``make signoff`` of a checkout and the
-  release bars; run 27 ran the same steps side by side in a working tree,
-  and the bars were not run.
+- The release bars were not run. One clean ``make signoff`` of commit
+  8ab4edf gave run 27's figures again (run 28).
 - It is not better than release 1.3.1 on everything that EM judges: the
   tops' worst V1 cuts rise from 2.65 and 2.85 to 2.77 and 4.10, under the
   stacks of the cells that draw the most. Some timing margins are smaller

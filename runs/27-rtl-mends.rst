@@ -219,8 +219,8 @@ as listed in ``signoff/pending``. The longest steps::
     ci: [08:45] ir-landings-1g6-r14 passed in 325 s
     ci: [12:32] bench-lanes-r14 failed in 227 s, listed in signoff/pending
 
-Not done in this run: the clean ``make signoff`` of a checkout and the
-release bars.
+Not done in this run: the clean ``make signoff`` of a checkout, which run
+28 made, and the release bars.
 
 Layout pictures
 ---------------

@@ -286,6 +286,15 @@ WNS and hold are at SS and FF after the stage reached.
      - 0
      - 0
      - tile 70.8%, 71.9%; control strip 67.9%, 67.5%
+   * - 28
+     - release 1.4, one clean ``make signoff`` of a checkout
+     - SIGNOFF PASS
+     - as run 27
+     - 0
+     - as run 27
+     - 0
+     - 0
+     - as run 27
 
 Layout pictures: ``images/wga_tile_routed.png`` and
 ``images/wga_top_routed.png``, both from run 12, drawn by ``make images``,
