@@ -86,10 +86,6 @@ Known weaknesses of release 1.4:
   synthesis of the top: another form of the match select gave 68.3% (run
   27).
 - The 1.6 GHz grade's flat setup is +2.3 ps.
-- The released bench's resets run (+seed=7) fails in the four-state
-  simulator at every lane count: it reads SLICE_BASE before any write and
-  fails on the unknown bits that the ports document allows. Verilator's
-  two-state runs, which sign-off takes, pass.
 - A cell's current in the layout session comes from the flow's power at
   the slow corner times 1.30 for clock cells and larger registers, and
   from a density for the rest, calibrated on run 22's 1.6 GHz tile; the EM

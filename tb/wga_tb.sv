@@ -725,6 +725,7 @@ module wga_tb;
   bit drop_on_reset = 1'b0;
   logic [31:0] slice_base_value = '0;
   bit slice_base_known = 1'b0;
+  bit base_read_unknown = 1'b0;
   int request_core_edge = 0;
   int done_core_edge = 0;
   bit request_in_core_reset = 1'b0;
@@ -773,6 +774,7 @@ module wga_tb;
     reg_write <= write;
     reg_wdata <= data;
     reg_req <= 1'b1;
+    base_read_unknown = !write && address == ADDRESS_SLICE_BASE && !slice_base_known;
     epoch = cfg_epoch;
     raise_edge = cfg_edge;
     raise_core_epoch = core_epoch;
@@ -954,7 +956,7 @@ module wga_tb;
       case (address)
         ADDRESS_ID: if (value !== ID_VALUE) fail($sformatf("ID reads %h", value));
         ADDRESS_SLICE_BASE:
-          if (slice_base_known && value !== slice_base_value)
+          if (slice_base_known ? value !== slice_base_value : value[31:LABEL_W] !== '0)
             fail($sformatf("SLICE_BASE reads %h, expected %h", value, slice_base_value));
         ADDRESS_RECORDS, ADDRESS_CHUNKS, ADDRESS_STATUS:
           if (start_epoch == core_epoch && !core_window)
@@ -994,7 +996,8 @@ module wga_tb;
       if ($isunknown(reg_ack)) begin
         fail("reg_ack is unknown");
       end else if (cfg_rst_n === 1'b1 && cfg_edge > cfg_release_edge + 1) begin
-        if (reg_ack && $isunknown(reg_rdata))
+        // Bits 16:0 of SLICE_BASE are unknown until its first write.
+        if (reg_ack && (base_read_unknown ? $isunknown(reg_rdata[31:LABEL_W]) : $isunknown(reg_rdata)))
           fail("reg_rdata is unknown while reg_ack is high");
         if (reg_ack && previous_ack === 1'b1 && reg_rdata !== previous_rdata)
           fail($sformatf("reg_rdata changed from %h to %h while reg_ack is high", previous_rdata, reg_rdata));
@@ -1604,7 +1607,7 @@ module wga_tb;
     join_none
     repeat (4) @(negedge core_clk);
     register_access(1'b0, ADDRESS_SLICE_BASE, '0, 1'b0, value, timed);
-    if (value !== slice_base_value)
+    if (slice_base_known ? value !== slice_base_value : value[31:LABEL_W] !== '0)
       fail($sformatf("SLICE_BASE reads %h for a request raised in a core reset, expected %h", value,
                      slice_base_value));
     wait_core_ready();
