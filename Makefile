@@ -191,14 +191,16 @@ bench-rtl:
 # the whole sign-off of each, with the project's own checks, the tile's drop
 # fed at the M7 landings, the top's fed at bumps through the tile's analysis
 # abstract, the hand-off views and the LEF match checks, and last the EM
-# check of every level at its ceiling. make -k signoff runs every other step
+# check of every level at its ceiling and the count of the V1 cuts of the
+# cells' stacks in the same runs. make -k signoff runs every other step
 # whatever the EM checks find.
 # Releases 1.0 to 1.3 keep their own targets: make signoff-1.0, signoff-1.1,
 # signoff-1.2 and signoff-1.3.
 .PHONY: checks-tile signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 em-faults-r13
 signoff: signoff-tile-r14 signoff-top-r14 checks-r14 ir-landings-r14 ir-bumps-r14 handoff-r14 \
   signoff-tile-1g6-r14 signoff-top-1g6-r14 checks-1g6-r14 ir-landings-1g6-r14 ir-bumps-1g6-r14 \
-  handoff-1g6-r14 check-lef-r14 check-lef-1g6-r14 check-lef-grades-r14 em-faults-r14 em-r14 em-1g6-r14
+  handoff-1g6-r14 check-lef-r14 check-lef-1g6-r14 check-lef-grades-r14 em-faults-r14 em-r14 em-1g6-r14 \
+  stack-cuts-r14 stack-cuts-1g6-r14
 signoff-1.3: signoff-tile-r13 signoff-top-r13 checks-r13 ir-landings-r13 ir-bumps-r13 handoff-r13 \
   signoff-tile-1g6-r13 signoff-top-1g6-r13 checks-1g6-r13 ir-landings-1g6-r13 ir-bumps-1g6-r13 \
   handoff-1g6-r13 check-lef-r13 check-lef-1g6-r13 check-lef-grades-r13 em-faults-r13 em-r13 em-1g6-r13

@@ -80,3 +80,27 @@ bench-mutants-r14: sources-r14
 .PHONY: bench-lanes-r14
 bench-lanes-r14: sources-r14
 	@$(call run,bench-lanes-r14,$(BUILD)/bench_lanes/r14.log,tests/bench_lanes.sh $(BUILD)/r14/src)
+
+# The V1 cuts of the cells' own stacks as the EM check counts them, in the
+# tile's run fed at the landings and in the top's bump-fed run: every V1
+# element into a stack's M2 node holds at least the cuts that the layouts'
+# route stage gives each stack (draw_cell_stack_cuts)
+R14_STACK_CUTS := 10
+define r14_stack_cuts_rules
+.PHONY: stack-cuts-$(1) stack-cuts-tile-$(1) stack-cuts-top-$(1)
+stack-cuts-$(1): stack-cuts-tile-$(1) stack-cuts-top-$(1)
+
+stack-cuts-tile-$(1):
+	@$$(call run_check,stack_cuts_wga_tile,\
+	  python3 checks/stack_cuts.py --name wga_tile --run $(BUILD)/so_landings/wga_tile$(R13_SUFFIX_$(1)) \
+	    --def $(R13_DIR_$(1))/wga_tile/6_final.def --tech-lef $(TECH_LEF) --min-cuts $(R14_STACK_CUTS))
+stack-cuts-tile-$(1): CHECKS := $(R13_DIR_$(1))/checks
+
+stack-cuts-top-$(1):
+	@$$(call run_check,stack_cuts_wga_top_bumps,\
+	  python3 checks/stack_cuts.py --name wga_top_bumps --run $(BUILD)/so_bumps/wga_top$(R13_SUFFIX_$(1)) \
+	    --def $$(R13_TOP_DEF_$(1)) --macro-lef $$(R13_TOP_LEF_$(1)) --tech-lef $(TECH_LEF) \
+	    --min-cuts $(R14_STACK_CUTS))
+stack-cuts-top-$(1): CHECKS := $(R13_DIR_$(1))/checks
+endef
+$(foreach grade,$(R14_GRADES),$(eval $(call r14_stack_cuts_rules,$(grade))))

@@ -34,6 +34,8 @@ checks-1g6-r14      3  route-tile-1g6-r14 route-top-1g6-r14
 em-tile-r14         1  ir-landings-r14
 em-tile-1g6-r14     1  ir-landings-1g6-r14
 em-faults-r14       1  ir-landings-r14
+stack-cuts-tile-r14 1  ir-landings-r14
+stack-cuts-tile-1g6-r14 1 ir-landings-1g6-r14
 equiv-tile-r14      3  route-tile-r14
 equiv-top-r14       3  route-top-r14
 equiv-tile-1g6-r14  3  route-tile-1g6-r14
