@@ -3,10 +3,12 @@
 # Both grades are laid out again from release 1.3's sources with release
 # 1.4's patches on top: the lane and short-chunk mends of the RTL
 # (r14/rtl.patch) with the bench's cases at two and three lanes
-# (r14/bench.patch), and via stacks of their own for the cells that draw
-# the most current (r14/stacks.patch, with the 1.6 GHz grade's settings in
-# r14/grade_1g6/). The top's bump-fed drop and EM check draw each tile's
-# current at its landings, from the tile's analysis abstract. Every rule
+# (r14/bench.patch), via stacks of their own for the cells that draw the
+# most current, each with its own V1 cuts (r14/stacks.patch, with the
+# 1.6 GHz grade's settings in r14/grade_1g6/), and M7 straps half as far
+# apart again over the control strip (r14/grid.patch). The top's bump-fed
+# drop and EM check draw each tile's current at its landings, from the
+# tile's analysis abstract. Every rule
 # is release 1.3's, made for the grades r14 and 1g6-r14 with their own
 # folders, build/r14 and build/1g6_r14, and sign-off configurations,
 # signoff/wga_tile_r14.toml, wga_top_r14.toml, wga_tile_1g6_r14.toml and
