@@ -489,7 +489,8 @@ The plan of release 1.4, electromigration closure (section Release 1.4 of
 and 1.4 plans, the sections on the grids and EM, runs 18 to 22, the EM
 check, release 1.3's grid and clock patches, the pending list and the kit's
 DRC deck, technology LEF and cell LEF, before design work. Rows C1 to C4
-are the faults found and their fixes, which are part of the plan. Every EM
+are the faults found and their fixes, which are part of the plan; row C5
+is a fault of the stacks found later in run 27's layouts. Every EM
 figure is an estimate on assumed process data.
 
 The rail limits (9.66 and 10.2 uA), that a wider M2 rail can't take V1
@@ -540,10 +541,9 @@ so the layout keeps those itself.
        stack to the cell with the largest share of any end over 15 uA.
      - the per-cell tables of run 23, and the EM check of both tiles and
        strips (runs 24, 25 and 27)
-     - open: the 1.4 GHz tile passes; the 1.6 GHz tile's V1 cuts under its
-       largest leaves read 1.99 MA/cm\ :sup:`2`, the tops' V1 cuts under
-       the stacks of the cells that draw the most 2.77 and 4.10, and the
-       strips' rails 1.86 and 2.72 (run 27), listed misses
+     - open: both tiles pass and every stack's V1 cuts are within the
+       limit (run 29, row C5); the strips' M2 rails read 2.09 and 2.29
+       MA/cm\ :sup:`2`, listed misses
    * - C3
      - Bump landing zones would tie the top to one bump lattice and its
        parity.
@@ -555,7 +555,8 @@ so the layout keeps those itself.
      - run 23: with the corrected analysis the 1.4 GHz top has no M8 or M9
        element over the limit and the 1.6 GHz top one M8 element at 1.82;
        the misses left above M6 are strip M7 straps, which zones would not
-       relieve (release 1.4 reads the M8 element at 1.82 in run 27)
+       relieve (release 1.4 reads its M8 at 1.60 and 1.80 in run 29, within
+       the limit)
      - closed: no zones are drawn, so the top stays free of the lattice
    * - C4
      - At 1.6 GHz the tile has no area for more clock buffers: it stands at
@@ -564,6 +565,22 @@ so the layout keeps those itself.
      - A cell's current is cut by stacks and by the tree's clustering and
        sizing, not by added buffers.
      - the floorplan check and the EM check on the 1.6 GHz tile
-     - open: the tile keeps its cells (71.9%, the floorplan check passes)
-       and its rails pass, but the V1 cuts under its BUFx12f leaves read
-       1.99 (runs 25 and 27), a listed miss
+     - closed: the tile keeps its cells (71.9%, the floorplan check
+       passes) and passes the EM check, 1.70 at most, with the V1 cuts
+       under its BUFx12f leaves at 1.35 (run 29)
+   * - C5
+     - A stack's V1 cuts depended on where its cell stood. The rails' V1
+       cuts stand in one long array a rail, which the drop analysis joins
+       to the rails node by node, so a stack's M2 node reached M1 through
+       one to six cuts: one under the 1.6 GHz clock trunk buffer in run 27,
+       4.10 MA/cm\ :sup:`2`.
+     - serious
+     - Once the cells are final, each cell's stack takes the ten cuts of
+       its rail's array nearest its centre line as a via array of its own,
+       and the rail's array is drawn in pieces either side; the layout's
+       cuts stay where they were.
+     - ``checks/stack_cuts.py`` (``make stack-cuts-r14``): FAIL on run
+       27's 1.6 GHz top, 472 of 472 stacks with fewer than ten cuts; PASS
+       on both grades' tiles and tops in run 29
+     - closed: no V1 element of release 1.4 is over the limit (1.67 at
+       most, run 29)

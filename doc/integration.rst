@@ -226,22 +226,23 @@ judging them, and your own AC rules decide.
 Release 1.4: electromigration closure, not released
 ---------------------------------------------------
 
-Release 1.4 is built and signed off at all four levels (run 27) but not
+Release 1.4 is built and signed off at all four levels (run 29) but not
 released; take release 1.3.1 until it is. Its RTL mends two faults of
 release 1.3.1, the lanes of a part built with two or three lanes and the
 short-chunk count (*Catamarca-WGA releases*, section Known weaknesses).
 For your planning: release 1.4 keeps every pin, the outline and the supply
-grid of release 1.3. Its tile's
-M6 supply pins and the top's M8 and M9 supply pins are release 1.3's, and
-the LEF match checks hold every signal pin to release 1.1's and the two
-grades' abstracts to each other. Inside, the cells that draw the most carry
-their own via stacks and M4 shunts over the rails, which the abstracts
-cover as obstructions. No bump landing zones are drawn, so no rule ties your
+grid of release 1.3 but for the top's M7 straps over the control strip,
+which stand a fifth closer than over the tiles. Its tile's M6 supply pins
+and the top's M8 and M9 supply pins are release 1.3's, and the LEF match
+checks hold every signal pin to release 1.1's and the two grades'
+abstracts to each other. Inside, the cells that draw the most carry their
+own via stacks, with V1 cuts of their own, and M4 shunts over the rails,
+which the abstracts cover as obstructions. No bump landing zones are drawn, so no rule ties your
 bump lattice to the block beyond release 1.3's: each bump lands on strap
 crossings of its own net wherever a 50 um array with 25 um pads falls.
 
 .. list-table:: Worst supply current density a layer at the ceiling,
-   release 1.4 (run 27), MA/cm\ :sup:`2`, against 1.8
+   release 1.4 (run 29), MA/cm\ :sup:`2`, against 1.8
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -253,58 +254,58 @@ crossings of its own net wherever a 50 um array with 25 um pads falls.
    * - M1
      - 1.13
      - 1.63
-     - 1.34
-     - 2.42
+     - 1.16
+     - 1.90
    * - M2
-     - 1.68
-     - 1.86
+     - 1.69
+     - 2.09
      - 1.70
-     - 2.72
+     - 2.29
    * - M4 (shunts)
-     - 0.30
-     - 0.59
-     - 0.40
-     - 0.78
+     - 0.32
+     - 0.73
+     - 0.42
+     - 0.77
    * - M5
      - 0.50
-     - 1.45
+     - 1.48
      - 0.56
-     - 1.61
+     - 1.63
    * - M6
      - 0.58
-     - 1.72
+     - 1.36
      - 0.71
-     - 2.07
+     - 1.55
    * - M7
      - none
-     - 2.57
+     - 2.49
      - none
-     - 2.90
+     - 2.76
    * - M8
      - none
-     - 1.62
+     - 1.60
      - none
-     - 1.82
+     - 1.80
    * - M9
      - none
-     - 1.49
+     - 1.45
      - none
-     - 1.70
+     - 1.63
    * - V1
-     - 1.69
-     - 2.77
-     - 1.99
-     - 4.10
+     - 1.36
+     - 1.49
+     - 1.35
+     - 1.67
    * - V2, V3, V4
-     - 0.90, 0.90, 0.81
-     - 1.07, 1.07, 1.54
-     - 1.00, 1.00, 0.93
-     - 1.22, 1.22, 1.76
+     - 0.91, 0.91, 0.81
+     - 1.01, 1.01, 1.88
+     - 1.09, 1.09, 0.93
+     - 1.22, 1.22, 1.74
    * - V5 to V8
      - 0.28 (V5); landings 0.38
-     - 0.95 at most
+     - 1.15 at most
      - 0.35 (V5); landings 0.41
-     - 1.07 at most
+     - 1.21 at most
 
 The top's figures draw each tile's current at the landings of the top's M7
 straps on it, with each landing's share from the tile's own run, as
@@ -312,8 +313,8 @@ straps on it, with each landing's share from the tile's own run, as
 these notes drew it along each tile's centre line, which put up to 1 mA on
 a landing that carries about 0.1 mA. As for release 1.3, every density is an
 estimate on assumed process data, and your own EM rules decide whether the
-cells' V1 cuts, the strips' rails and the strip's M7 straps near the bumps
-matter on your die.
+strips' rails, the strip's M7 straps near the bumps and the one V4 array
+over the limit matter on your die.
 
 Outline and placement
 ---------------------

@@ -1372,6 +1372,16 @@ has these parts:
   stack of its rail. The solver draws a cell's current into its M1 pin at
   the pin's centre, and the V1 cuts under a stack there carry M1's share
   over to M2; a stack off the centre left those cuts over the limit.
+- The ten V1 cuts of the rail's array nearest the stack's centre line, as
+  a via array of the stack's own, with the rail's array drawn in pieces
+  either side of it, once the cells stand where they end. The drop
+  analysis joins a rail's long V1 array to the rails node by node, so a
+  stack that takes the rail's cuts reaches M1 through as many as the
+  nodes give it, one to six; with its own it takes ten wherever it
+  stands. The layout's cuts stay where they were, and
+  ``checks/stack_cuts.py`` counts each stack's cuts as the EM check does.
+  The grid's own rail stacks keep the rail's array (run 29 gives the
+  design tried).
 - An M4 shunt 0.12 um wide, a width of the deck's M4 table, over the rail
   line from the grid stack at one end of the span to the one at the other,
   where it meets their M4 pads. A shunt carries up to 84 uA at the limit
@@ -1403,10 +1413,8 @@ without added area, and the tree keeps release 1.3's clustering: the
 16-sink leaf bound stays, since the leaves it gives draw 16 to 39 uA, which
 the shunts carry, and lifting it would bring back leaves of about 53 uA,
 whose share on the rails alone is over a pair's 17 uA. The largest leaves,
-BUFx12f of 33 to 39 uA, are what the 1.6 GHz tile still fails at: the V1
-cuts under their stacks carry up to 1.99 MA/cm\ :sup:`2` (runs 25 and 27). Bounding
-a leaf's current further needs smaller leaves, and so more of them, which
-the tile's area does not allow; release 1.4 lists the miss.
+BUFx12f of 33 to 39 uA, put 1.35 MA/cm\ :sup:`2` on the ten V1 cuts of
+their stacks, and the 1.6 GHz tile passes the EM check (run 29).
 
 Bumps and the upper grid
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1419,18 +1427,25 @@ M8 straps over the bump; landing zones of M8 and M9 would not relieve
 them, so none are drawn, and the bump lattice stays free of the top.
 
 The strip's M7 straps near the bumps are thus release 1.4's upper-grid
-miss at both tops (2.57 and 2.90 MA/cm\ :sup:`2`, run 27). Each carries
-the strip's current from an M6 strap of its net up to the M8 strap over a
-bump, 0.475 um above it, along 0.7 um of M7. Setting the strip's M6 straps
-under the M8 straps of their net near the bumps, so that the M6 to M7 and
-M7 to M8 vias stack, would remove that run of M7; it changes the top's
-grid and is not part of release 1.4.
+miss at both tops. Each carries the strip's current from an M6 strap of
+its net up to the nearest M8 strap of its net, along 0.4 to 0.7 um of M7,
+and the widest M7 of the deck's table is 0.544 um. Over the control strip
+the straps therefore stand a fifth closer than over the tiles, VDD and
+VSS alternating every fifth of the tile-derived pitch (1.037 um), which
+leaves six M7 signal tracks between them: 2.49 and 2.76
+MA/cm\ :sup:`2` (run 29). Closer straps leave the strip's routing too
+few M7 tracks, and wider M6 straps draw more current into the hottest M7
+crossing (run 29 gives the designs tried). Setting the strip's M6 straps under
+the M8 straps of their net, so that the M6 to M7 and M7 to M8 vias stack,
+would remove that run of M7; it changes the M5 and M6 pattern of the
+strip and is not part of release 1.4.
 
 Building release 1.4
 ~~~~~~~~~~~~~~~~~~~~
 
 Each grade is a patched copy of the release sources, release 1.3's copy
-with ``r14/stacks.patch`` on top, and for the 1.6 GHz grade also
+with ``r14/stacks.patch`` and ``r14/grid.patch`` on top (besides the RTL
+and bench patches), and for the 1.6 GHz grade also
 ``r14/grade_1g6/stacks.patch``, which sets its densities. ``r14/r14.mk``
 makes release 1.3's targets for the grades ``r14`` and ``1g6-r14``
 (``build/r14``, ``build/1g6_r14``), such as ``route-top-r14`` or
@@ -1454,6 +1469,9 @@ makes release 1.3's targets for the grades ``r14`` and ``1g6-r14``
        both levels
    * - ``check-lef-reference``
      - release 1.1's committed abstracts against a fresh build of them
+   * - ``stack-cuts-r14``
+     - the V1 cuts of each cell's stack in the tile's and the top's runs,
+       as the EM check counts them
 
 The LEF match checks read release 1.1's abstracts from
 ``signoff/reference``, so release 1.4 lays out no earlier release.

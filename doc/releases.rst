@@ -13,7 +13,7 @@ Release 1.4 lays out both grades again from release 1.3's sources to close
 release 1.3.1's EM misses, with the outlines, signal pins, modes, power
 window and ceilings, EM limit and feeds of release 1.3 (section Release 1.4
 of *Catamarca-WGA plan*), and mends two faults of release 1.1's RTL. It is
-built and signed off (run 27, sources of commit a01cb01) but not released,
+built and signed off (run 29, sources of commit a742b87) but not released,
 and release 1.3.1 stays the latest.
 
 What changed:
@@ -36,6 +36,15 @@ What changed:
   stacks at both ends of the span, or an M5 strap to an M6 strap where the
   span has one grid stack (``flow/common/cell_stacks.tcl``). Four designs
   were laid out (run 24).
+- Each cell's stack takes the ten cuts of its rail's V1 array nearest its
+  centre line as a via array of its own, and the rail's array is drawn in
+  pieces either side of it; the layout's cuts stay where they were. Every
+  stack then reaches M1 through the same cuts in the drop analysis,
+  wherever its cell stands. ``checks/stack_cuts.py`` counts each stack's
+  cuts as the EM check does and fails below ten (run 29).
+- Over the control strip the top's M7 straps stand a fifth closer than
+  over the tiles (``r14/grid.patch``), since they carry the strip's whole
+  current up to M8 (run 29).
 - With LANES below 4, each lane takes its logit from its own beat and is
   vocabulary row B + LANES*r + l, as *Catamarca-WGA ports and registers*
   states; the label compares stay inside the match vector, and a tile's
@@ -49,43 +58,38 @@ What changed:
   and its short_chunks case holds a final record that is held and then
   cut (run 27).
 
-Run 27 gave SIGNOFF PASS at all four levels and every own check passing but
-EM; the drops at the ceilings are 0.098% and 0.105% at the tiles' landings
-and 0.855% and 0.961% at the bumps. On EM, against release 1.3.1 under the
-same analysis, the 1.4 GHz tile passes (1.69 MA/cm\ :sup:`2`), the 1.6 GHz
-tile falls from 2.59 to 1.99 (50 elements over to 2) and the 1.4 GHz top
-from 2.85 to 2.77 (98 to 11). The 1.6 GHz top has fewer elements over the
-limit (209 to 47), but its worst rises from 3.40 to 4.10, a V1 cut under a
-clock trunk buffer's stack that has one cut in this layout.
+Run 29 gave SIGNOFF PASS at all four levels and every own check passing but
+the tops' EM; the drops at the ceilings are 0.098% and 0.106% at the
+tiles' landings and 0.831% and 0.933% at the bumps. On EM, against release
+1.3.1 under the same analysis, both tiles pass (1.69 and 1.70
+MA/cm\ :sup:`2`, from 1.81 and 2.59), the 1.4 GHz top falls from 2.85 to
+2.49 (98 elements over to 12) and the 1.6 GHz top from 3.40 to 2.76 (209
+to 22). Against run 25, the figures that release 1.4 listed before the
+RTL mends, every figure of the 1.6 GHz top is at or below its listed one;
+at 1.4 GHz the worst M2 rail is 2.09 against 2.08, and one V4 array of a
+grid stack reaches 1.88, where none was over before.
 
 Why it is not released:
 
-- The release bars were not run. One clean ``make signoff`` of commit
-  8ab4edf gave run 27's figures again (run 28).
-- It is not better than release 1.3.1 on everything that EM judges: the
-  tops' worst V1 cuts rise from 2.65 and 2.85 to 2.77 and 4.10, under the
-  stacks of the cells that draw the most. Some timing margins are smaller
-  too, all within their limits: flat setup at 1.6 GHz +2.3 ps against
-  +26.3, flat hold +10.6 and +9.3 ps against +11.2 and +10.0, and the
-  1.6 GHz top's hold at sign-off +9.1 ps against +10.0.
+- The release bars were not run.
 
 Known weaknesses of release 1.4:
 
-- The tops' V1 cuts under the stacks of clock trunk buffers and pairs of
-  leaves, the strips' M2 rails (1.86 and 2.72) and the 1.6 GHz tile's V1
-  cuts under its largest leaves (1.99) fail the EM limit. How many V1 cuts
-  a stack gets depends on where its cell stands: the 1.6 GHz trunk buffer
-  at the strip's east edge has one in run 27's layout and had two in run
-  25's.
-- The strip's M7 straps near the bumps carry the strip's current up from
-  an M6 strap to the M8 strap over a bump along 0.7 um of M7 (2.57 and
-  2.90); setting those M6 straps under the M8 straps of their net would
-  stack the vias, a change of the top's grid.
-- The 1.4 GHz control strip is filled to 67.9%, 0.1 point inside the
+- The tops fail the EM limit in the control strip: its M7 straps near the
+  bumps (2.49 and 2.76), its M2 rails (2.09 and 2.29), at 1.4 GHz one V4
+  array of a grid stack under the strip's hottest M7 crossing (1.88) and
+  at 1.6 GHz one M1 rail element (1.90). The M2 element of the 1.4 GHz top
+  lies beside a grid stack next to a BUFx3 of 6.6 uA, too narrow for a
+  stack of its own, whose current the stack script estimates at 0.7 uA
+  from its area.
+- A cell's stack has its own ten V1 cuts; the grid's own rail stacks keep
+  the rail's array under them (run 29 gives the design tried).
+- The 1.4 GHz control strip is filled to 68.0%, at the bound of the
   floorplan check's 66% within 2 points, and the fill moves with each
-  synthesis of the top: another form of the match select gave 68.3% (run
-  27).
-- The 1.6 GHz grade's flat setup is +2.3 ps.
+  synthesis of the top, which reads the tile's timing views, and with the
+  strip's M7 straps (run 29).
+- The flat hold is +4.0 and +4.1 ps at FF, and the 1.6 GHz grade's flat
+  setup +23.0 ps.
 - A cell's current in the layout session comes from the flow's power at
   the slow corner times 1.30 for clock cells and larger registers, and
   from a density for the rest, calibrated on run 22's 1.6 GHz tile; the EM

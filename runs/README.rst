@@ -295,6 +295,16 @@ WNS and hold are at SS and FF after the stage reached.
      - 0
      - 0
      - as run 27
+   * - 29
+     - release 1.4 with each stack's own V1 cuts, the strip's closer M7
+       straps and the bench's SLICE_BASE mend, four levels
+     - SIGNOFF PASS
+     - 1.4 GHz tile +34.4, top +93.9; 1.6 GHz tile +18.5, top +37.3
+     - 0
+     - +9.7, +8.0; +7.7, +4.1
+     - 0
+     - 0
+     - tile 70.8%, 71.9%; control strip 68.0%, 67.5%
 
 Layout pictures: ``images/wga_tile_routed.png`` and
 ``images/wga_top_routed.png``, both from run 12, drawn by ``make images``,
@@ -313,8 +323,7 @@ run 22 rebuilt unchanged.
 ``images/wga_tile_r14_routed.png``, ``images/wga_top_r14_routed.png``,
 ``images/wga_tile_1g6_r14_routed.png`` and
 ``images/wga_top_1g6_r14_routed.png`` show release 1.4's routed levels,
-drawn by ``make images-r14`` and ``make images-1g6-r14``: the tops from run
-27, the tiles from run 25, whose layouts run 27 rebuilt unchanged. ``r23/``
+drawn by ``make images-r14`` and ``make images-1g6-r14`` from run 29. ``r23/``
 holds run 23's tables: each landing's current in the tops' runs against the
 tile's own, and the cells behind each failing rail element.
 ``stage_delay.txt`` and ``fanout.txt`` are the hand-over reports of run 12,

@@ -48,13 +48,13 @@ wga_tile_1g6_r14,core_area_um2,2496.5
 wga_tile_1g6_r14,die_area_um2,2607.95
 wga_tile_1g6_r14,excepted_endpoints,2387
 wga_tile_1g6_r14,exceptions,3
-wga_tile_1g6_r14,hold_slack_ns,0.007931
+wga_tile_1g6_r14,hold_slack_ns,0.007691
 wga_tile_1g6_r14,period_ns,0.625
-wga_tile_1g6_r14,power_mw,9.08058
-wga_tile_1g6_r14,setup_slack_ns,0.017724
+wga_tile_1g6_r14,power_mw,9.08126
+wga_tile_1g6_r14,setup_slack_ns,0.018549
 wga_tile_1g6_r14,synth_cells,9393
 wga_tile_1g6_r14,timed_endpoints,9942
-wga_tile_1g6_r14,wire_length_um,46400.6
+wga_tile_1g6_r14,wire_length_um,46351.2
 wga_tile_r13,bench_chunk_latency_cycles,22
 wga_tile_r13,bench_record_cycles,4
 wga_tile_r13,cell_area_um2,1753.7
@@ -76,13 +76,13 @@ wga_tile_r14,core_area_um2,2496.5
 wga_tile_r14,die_area_um2,2607.95
 wga_tile_r14,excepted_endpoints,2387
 wga_tile_r14,exceptions,3
-wga_tile_r14,hold_slack_ns,0.00983
+wga_tile_r14,hold_slack_ns,0.009729
 wga_tile_r14,period_ns,0.714
-wga_tile_r14,power_mw,7.99985
-wga_tile_r14,setup_slack_ns,0.03519
+wga_tile_r14,power_mw,7.99863
+wga_tile_r14,setup_slack_ns,0.034445
 wga_tile_r14,synth_cells,9404
 wga_tile_r14,timed_endpoints,9942
-wga_tile_r14,wire_length_um,45127.7
+wga_tile_r14,wire_length_um,45127.1
 wga_top,bench_chunk_latency_cycles,22
 wga_top,bench_record_cycles,4
 wga_top,cell_area_um2,3792.51
@@ -133,20 +133,20 @@ wga_top_1g6_r13,timed_endpoints,18866
 wga_top_1g6_r13,wire_length_um,160181
 wga_top_1g6_r14,bench_chunk_latency_cycles,22
 wga_top_1g6_r14,bench_record_cycles,4
-wga_top_1g6_r14,cell_area_um2,3815.43
+wga_top_1g6_r14,cell_area_um2,3812.74
 wga_top_1g6_r14,chunk_latency_spread_cycles,0
 wga_top_1g6_r14,core_area_um2,44369.9
 wga_top_1g6_r14,die_area_um2,45285.9
 wga_top_1g6_r14,excepted_endpoints,4387
 wga_top_1g6_r14,exceptions,11
-wga_top_1g6_r14,hold_slack_ns,0.009102
+wga_top_1g6_r14,hold_slack_ns,0.004079
 wga_top_1g6_r14,max_delays_ns,10.625
 wga_top_1g6_r14,period_ns,0.625
-wga_top_1g6_r14,power_mw,134.856
-wga_top_1g6_r14,setup_slack_ns,0.033402
+wga_top_1g6_r14,power_mw,134.883
+wga_top_1g6_r14,setup_slack_ns,0.037349
 wga_top_1g6_r14,synth_cells,20915
 wga_top_1g6_r14,timed_endpoints,18866
-wga_top_1g6_r14,wire_length_um,161052
+wga_top_1g6_r14,wire_length_um,159705
 wga_top_eco,bench_chunk_latency_cycles,22
 wga_top_eco,bench_record_cycles,4
 wga_top_eco,cell_area_um2,3822.5
@@ -181,17 +181,17 @@ wga_top_r13,timed_endpoints,18866
 wga_top_r13,wire_length_um,155947
 wga_top_r14,bench_chunk_latency_cycles,22
 wga_top_r14,bench_record_cycles,4
-wga_top_r14,cell_area_um2,3847.31
+wga_top_r14,cell_area_um2,3864.74
 wga_top_r14,chunk_latency_spread_cycles,0
 wga_top_r14,core_area_um2,44369.9
 wga_top_r14,die_area_um2,45285.9
 wga_top_r14,excepted_endpoints,4387
 wga_top_r14,exceptions,11
-wga_top_r14,hold_slack_ns,0.014166
+wga_top_r14,hold_slack_ns,0.008028
 wga_top_r14,max_delays_ns,10.714
 wga_top_r14,period_ns,0.714
-wga_top_r14,power_mw,118.631
-wga_top_r14,setup_slack_ns,0.090228
+wga_top_r14,power_mw,118.916
+wga_top_r14,setup_slack_ns,0.093859
 wga_top_r14,synth_cells,20584
 wga_top_r14,timed_endpoints,18866
-wga_top_r14,wire_length_um,158674
+wga_top_r14,wire_length_um,159685
