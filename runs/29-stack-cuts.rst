@@ -256,6 +256,20 @@ The flat hold is +4.0 and +4.1 ps at FF, against +10.6 and +9.3 in run
 68.0%. The top's synthesis reads the tile's timing views, which the
 tiles' new V1 vias changed, so both tops' netlists differ from run 27's.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit cd9922e with an empty HOME, a copy
+of the shared folder beside it and nothing else running, ran release
+1.4's 31 steps in 13 min 10 s on 15 cores, the two new steps
+(``stack-cuts-tile-r14``, ``stack-cuts-tile-1g6-r14``) and the bench at
+two and three lanes among them::
+
+    ci: [10:53] bench-mutants-r14 passed in 653 s
+    ci: [06:36] ir-landings-1g6-r14 passed in 249 s
+    ci: 0 failed steps are listed misses
+    31 passed, 0 failed
+
 Layout pictures
 ---------------
 
