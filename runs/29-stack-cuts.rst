@@ -1,5 +1,5 @@
 Run 29: the stacks' own V1 cuts, the strip's M7 straps and the bench's SLICE_BASE read
-=====================================================================================
+======================================================================================
 
 Made in the working tree from run 28's build folder, from the sources of
 commit a742b87: release 1.4 as run 27 had it, with the released
