@@ -1339,6 +1339,16 @@ cell with the largest share of that end gets a stack of its own, and its
 current then counts as halved, since the rails stay in parallel with its
 stack; this repeats until both ends are within 15 uA or no cell is left
 that is at least 0.378 um wide, the narrowest that holds the grid's vias.
+Before that, every clock cell whose own current is more than half the
+budget, 7.5 uA, takes a stack whatever its span's sum. The sum holds only
+as well as the estimates of the cells in the span, and those of the data
+cells are poor: on run 29's 1.4 GHz top, 1,152 buffers and inverters drew
+more than twice their estimate and more than 2 uA, up to eight times it,
+while the clock cells' estimates came to 5.3 mA against sign-off's 5.0,
+none under half its cell's current. Of the seven M2 rail elements over
+the limit there, four lay in spans whose clock leaf of 15 to 18 uA took
+no stack because the span's estimate stood under 15 uA, with rebuffered
+data cells of 3 to 6 uA estimated at 0.7 beside it.
 
 Cell currents come from the power report, never from a load alone. In the
 layout session each cell that drives a clock net, and each register of
@@ -1363,8 +1373,9 @@ How the stacks are drawn
 stacks after the clock tree and again after the repairs at global route,
 the last step that moves cells; each call removes the stacks of the call
 before, which it finds as the only core wires of VDD and VSS. Every shape
-uses the grid's own vias, found on the grid, so the deck's cut rules hold
-as they do for the grid. Four designs were laid out (run 24); the one taken
+uses the grid's own vias, found on the grid, or a copy of one with more
+cuts at the grid's own cut spacing, so the deck's cut rules hold as they
+do for the grid. Four designs were laid out (run 24); the one taken
 has these parts:
 
 - A stack of the grid's M2 to M3 and M3 to M4 vias at the centre of the
@@ -1386,15 +1397,25 @@ has these parts:
   line from the grid stack at one end of the span to the one at the other,
   where it meets their M4 pads. A shunt carries up to 84 uA at the limit
   and never leaves its rail line, so stacks of cells in a column never
-  meet; the grid stacks carry the same current as before, since every
-  cell's current still rises at them, and only the rails beside the cells
-  are relieved.
+  meet. Every cell's current still rises at the grid stacks, but the
+  shunts of neighbouring spans meet over them and form one M4 line, which
+  brings more current to the stacks nearest the straps that draw most:
+  one grid stack's single row of five V4 cuts under the control strip's
+  hottest M7 crossing carried 54 uA, 1.88 MA/cm\ :sup:`2`, in run 29's
+  1.4 GHz top. Once the stacks are final, each grid stack that a shunt
+  covers therefore has its M4 to M5 via drawn again with two rows of cuts,
+  one cut spacing apart within the shunt's width (run 30).
 - Where a span has a grid stack at one end only, at the core's edge or
   where a placed block cuts the rail, the stack rises to M5 and an M5 strap
   of the grid's width joins it to an M6 strap of the net within 6 um, off
   the placed blocks, with the grid's M5 to M6 via; a strap goes away from
   the cell first, and across it if that is blocked. A cell whose strap
-  finds no place takes a shunt to the span's one stack.
+  finds no place takes a shunt to the span's one stack. The stack stands
+  as near the cell's centre as a free place allows, as in the shunt form:
+  the tops' clock_tiles buffer, 0.97 um wide, had its VSS stack a quarter
+  of its width from its east end in run 29, and the rail west of the stack
+  carried three quarters of its 28 to 33 uA, 1.96 and 2.29
+  MA/cm\ :sup:`2` at 1.4 and 1.6 GHz.
 
 The plan first had every stack rise to M5 with a strap of its own (design
 A of run 24). Clock cells stand in columns, since release 1.3 moves each to
