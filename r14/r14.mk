@@ -16,13 +16,14 @@
 
 R14_PATCHES := $(sort $(wildcard r14/*.patch))
 R14_GRADE_PATCHES := $(sort $(wildcard r14/grade_1g6/*.patch))
+R14_BASE_GRADE_PATCHES := $(sort $(wildcard r14/grade_1g4/*.patch))
 R14_GRADES := r14 1g6-r14
 
 R13_DIR_r14 := $(BUILD)/r14
 R13_DIR_1g6-r14 := $(BUILD)/1g6_r14
 R13_SUFFIX_r14 := _r14
 R13_SUFFIX_1g6-r14 := _1g6_r14
-R13_GROUPS_r14 := $(R13_GROUPS_r13) -- $(R14_PATCHES)
+R13_GROUPS_r14 := $(R13_GROUPS_r13) -- $(R14_PATCHES) -- $(R14_BASE_GRADE_PATCHES)
 R13_GROUPS_1g6-r14 := $(R13_GROUPS_1g6-r13) -- $(R14_PATCHES) -- $(R14_GRADE_PATCHES)
 R13_VARS_r14 := $(R13_VARS_r13)
 R13_VARS_1g6-r14 := $(R13_VARS_1g6-r13)
