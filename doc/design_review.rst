@@ -489,8 +489,9 @@ The plan of release 1.4, electromigration closure (section Release 1.4 of
 and 1.4 plans, the sections on the grids and EM, runs 18 to 22, the EM
 check, release 1.3's grid and clock patches, the pending list and the kit's
 DRC deck, technology LEF and cell LEF, before design work. Rows C1 to C4
-are the faults found and their fixes, which are part of the plan; row C5
-is a fault of the stacks found later in run 27's layouts. Every EM
+are the faults found and their fixes, which are part of the plan; rows C5
+to C7 are faults of the stacks found later, in the layouts of runs 27 and
+29. Every EM
 figure is an estimate on assumed process data.
 
 The rail limits (9.66 and 10.2 uA), that a wider M2 rail can't take V1
@@ -541,9 +542,9 @@ so the layout keeps those itself.
        stack to the cell with the largest share of any end over 15 uA.
      - the per-cell tables of run 23, and the EM check of both tiles and
        strips (runs 24, 25 and 27)
-     - open: both tiles pass and every stack's V1 cuts are within the
-       limit (run 29, row C5); the strips' M2 rails read 2.09 and 2.29
-       MA/cm\ :sup:`2`, listed misses
+     - open: both tiles pass, at 1.32 and 1.34 MA/cm\ :sup:`2`, and the
+       1.4 GHz strip's rails pass (run 30, rows C5 and C6); one M2 rail
+       element of the 1.6 GHz strip reads 1.80, a listed miss
    * - C3
      - Bump landing zones would tie the top to one bump lattice and its
        parity.
@@ -555,8 +556,9 @@ so the layout keeps those itself.
      - run 23: with the corrected analysis the 1.4 GHz top has no M8 or M9
        element over the limit and the 1.6 GHz top one M8 element at 1.82;
        the misses left above M6 are strip M7 straps, which zones would not
-       relieve (release 1.4 reads its M8 at 1.60 and 1.80 in run 29, within
-       the limit)
+       relieve (release 1.4 reads its M8 at 1.61 and 1.82 in run 30; the
+       1.6 GHz element lies beside the first bump column, over the strip,
+       which has no bump of its own)
      - closed: no zones are drawn, so the top stays free of the lattice
    * - C4
      - At 1.6 GHz the tile has no area for more clock buffers: it stands at
@@ -565,9 +567,9 @@ so the layout keeps those itself.
      - A cell's current is cut by stacks and by the tree's clustering and
        sizing, not by added buffers.
      - the floorplan check and the EM check on the 1.6 GHz tile
-     - closed: the tile keeps its cells (71.9%, the floorplan check
-       passes) and passes the EM check, 1.70 at most, with the V1 cuts
-       under its BUFx12f leaves at 1.35 (run 29)
+     - closed: the tile keeps its cells (72.0%, the floorplan check
+       passes) and passes the EM check, 1.34 at most, with its V1 cuts at
+       1.25 at most (run 30)
    * - C5
      - A stack's V1 cuts depended on where its cell stood. The rails' V1
        cuts stand in one long array a rail, which the drop analysis joins
@@ -581,6 +583,35 @@ so the layout keeps those itself.
        cuts stay where they were.
      - ``checks/stack_cuts.py`` (``make stack-cuts-r14``): FAIL on run
        27's 1.6 GHz top, 472 of 472 stacks with fewer than ten cuts; PASS
-       on both grades' tiles and tops in run 29
-     - closed: no V1 element of release 1.4 is over the limit (1.67 at
-       most, run 29)
+       on both grades' tiles and tops in runs 29 and 30
+     - closed: no V1 element of release 1.4 is over the limit (1.52 at
+       most, run 30)
+   * - C6
+     - A span's budget held only as well as its cells' estimates. Data
+       cells drew up to eight times theirs (1,152 buffers and inverters of
+       run 29's 1.4 GHz top over twice theirs), so clock leaves of 15 to
+       19 uA, whose estimates hold, took no stack in spans estimated under
+       15 uA, and four of that top's seven failing M2 elements lay beside
+       them. A strap stack a quarter of its cell's width from one end took
+       three quarters of the cell's current from one side.
+     - serious
+     - Every clock cell whose own estimate is more than half the budget
+       takes a stack; a strap stack stands as near its cell's centre as a
+       free place allows.
+     - the EM check of all four levels in run 30
+     - closed: the 1.4 GHz top's rails pass (1.72), both tiles pass at
+       1.32 and 1.34; one 1.6 GHz element beside six inverters of 3 to 6
+       uA, estimated at about 1, reads 1.80 (row C2)
+   * - C7
+     - The shunts of neighbouring spans meet over the grid stacks and form
+       one M4 line, which brings more current to the grid stacks nearest
+       the straps that draw most; a grid stack's M4 to M5 via has one row
+       of five cuts, and under the strip's hottest M7 crossing it carried
+       54 uA, 1.88 MA/cm\ :sup:`2` (run 29).
+     - moderate
+     - Once the stacks are final, each grid M4 to M5 via that a shunt
+       covers is drawn again with a second row, one cut spacing from the
+       first, within the shunt's width.
+     - the EM check of both tops, and sign-off's DRC at all four levels,
+       in run 30
+     - closed: V4 reads 0.83 and 1.08 at the tops (run 30)

@@ -226,7 +226,7 @@ judging them, and your own AC rules decide.
 Release 1.4: electromigration closure, not released
 ---------------------------------------------------
 
-Release 1.4 is built and signed off at all four levels (run 29) but not
+Release 1.4 is built and signed off at all four levels (run 30) but not
 released; take release 1.3.1 until it is. Its RTL mends two faults of
 release 1.3.1, the lanes of a part built with two or three lanes and the
 short-chunk count (*Catamarca-WGA releases*, section Known weaknesses).
@@ -242,7 +242,7 @@ bump lattice to the block beyond release 1.3's: each bump lands on strap
 crossings of its own net wherever a 50 um array with 25 um pads falls.
 
 .. list-table:: Worst supply current density a layer at the ceiling,
-   release 1.4 (run 29), MA/cm\ :sup:`2`, against 1.8
+   release 1.4 (run 30), MA/cm\ :sup:`2`, against 1.8
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -252,60 +252,60 @@ crossings of its own net wherever a 50 um array with 25 um pads falls.
      - Tile, 1.6 GHz
      - Top, 1.6 GHz
    * - M1
-     - 1.13
-     - 1.63
-     - 1.16
-     - 1.90
+     - 1.32
+     - 1.39
+     - 1.04
+     - 1.39
    * - M2
-     - 1.69
-     - 2.09
-     - 1.70
-     - 2.29
+     - 1.25
+     - 1.72
+     - 1.34
+     - 1.80
    * - M4 (shunts)
-     - 0.32
-     - 0.73
-     - 0.42
-     - 0.77
+     - 0.33
+     - 0.82
+     - 0.43
+     - 1.06
    * - M5
      - 0.50
-     - 1.48
-     - 0.56
-     - 1.63
+     - 1.44
+     - 0.55
+     - 1.69
    * - M6
      - 0.58
-     - 1.36
-     - 0.71
-     - 1.55
+     - 1.31
+     - 0.70
+     - 1.68
    * - M7
      - none
-     - 2.49
+     - 2.45
      - none
-     - 2.76
+     - 2.81
    * - M8
      - none
-     - 1.60
+     - 1.61
      - none
-     - 1.80
+     - 1.82
    * - M9
      - none
-     - 1.45
+     - 1.44
      - none
-     - 1.63
+     - 1.65
    * - V1
-     - 1.36
-     - 1.49
-     - 1.35
-     - 1.67
+     - 1.03
+     - 1.41
+     - 1.25
+     - 1.52
    * - V2, V3, V4
-     - 0.91, 0.91, 0.81
-     - 1.01, 1.01, 1.88
-     - 1.09, 1.09, 0.93
-     - 1.22, 1.22, 1.74
+     - 0.93, 0.93, 0.56
+     - 0.93, 0.93, 0.83
+     - 1.11, 1.11, 0.71
+     - 1.45, 1.45, 1.08
    * - V5 to V8
      - 0.28 (V5); landings 0.38
-     - 1.15 at most
-     - 0.35 (V5); landings 0.41
-     - 1.21 at most
+     - 1.11 at most
+     - 0.34 (V5); landings 0.42
+     - 1.25 at most
 
 The top's figures draw each tile's current at the landings of the top's M7
 straps on it, with each landing's share from the tile's own run, as
@@ -313,8 +313,9 @@ straps on it, with each landing's share from the tile's own run, as
 these notes drew it along each tile's centre line, which put up to 1 mA on
 a landing that carries about 0.1 mA. As for release 1.3, every density is an
 estimate on assumed process data, and your own EM rules decide whether the
-strips' rails, the strip's M7 straps near the bumps and the one V4 array
-over the limit matter on your die.
+strip's M7 straps near the bumps, and at 1.6 GHz one M8 element beside the
+first bump column and one M2 rail element in the strip, over the limit
+matter on your die.
 
 Outline and placement
 ---------------------

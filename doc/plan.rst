@@ -1435,7 +1435,8 @@ without added area, and the tree keeps release 1.3's clustering: the
 the shunts carry, and lifting it would bring back leaves of about 53 uA,
 whose share on the rails alone is over a pair's 17 uA. The largest leaves,
 BUFx12f of 33 to 39 uA, put 1.35 MA/cm\ :sup:`2` on the ten V1 cuts of
-their stacks, and the 1.6 GHz tile passes the EM check (run 29).
+their stacks in run 29; with every large clock cell stacked, the 1.6 GHz
+tile passes the EM check at 1.34, its V1 cuts at 1.25 at most (run 30).
 
 Bumps and the upper grid
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1453,21 +1454,35 @@ its net up to the nearest M8 strap of its net, along 0.4 to 0.7 um of M7,
 and the widest M7 of the deck's table is 0.544 um. Over the control strip
 the straps therefore stand a fifth closer than over the tiles, VDD and
 VSS alternating every fifth of the tile-derived pitch (1.037 um), which
-leaves six M7 signal tracks between them: 2.49 and 2.76
-MA/cm\ :sup:`2` (run 29). Closer straps leave the strip's routing too
+leaves six M7 signal tracks between them: 2.45 and 2.81
+MA/cm\ :sup:`2` (run 30). Closer straps leave the strip's routing too
 few M7 tracks, and wider M6 straps draw more current into the hottest M7
 crossing (run 29 gives the designs tried). Setting the strip's M6 straps under
 the M8 straps of their net, so that the M6 to M7 and M7 to M8 vias stack,
 would remove that run of M7; it changes the M5 and M6 pattern of the
 strip and is not part of release 1.4.
 
+West of the first bump column, at x = 25 um, the control strip has no
+bump of its own, and its current runs west along the M8 straps from that
+column's M9 straps. The M8 straps are 2.0 um wide, the deck's widest, and
+the deck's M8.S.8 keeps long M8 edges 1.0 um apart, so no pattern of long
+straps gives a net more than a third of M8; the 1.6 GHz top's M8 element
+beside the column stands at the limit and moves with the strip's power
+there (1.79 to 1.82 MA/cm\ :sup:`2` in runs 25 to 30). M9 straps laid over
+the M8 straps west of the column, and M8 straps under 0.5 um, which the
+LEF spaces 0.04 um apart but the deck does not, were laid out in run 30
+and not taken.
+
 Building release 1.4
 ~~~~~~~~~~~~~~~~~~~~
 
 Each grade is a patched copy of the release sources, release 1.3's copy
 with ``r14/stacks.patch`` and ``r14/grid.patch`` on top (besides the RTL
-and bench patches), and for the 1.6 GHz grade also
-``r14/grade_1g6/stacks.patch``, which sets its densities. ``r14/r14.mk``
+and bench patches), for the 1.6 GHz grade also
+``r14/grade_1g6/stacks.patch``, which sets its densities, and for the
+1.4 GHz grade ``r14/grade_1g4/hold.patch``, which repairs the top's hold
+with the 1.6 GHz grade's margin of 10 ps: with 16 ps the 1.4 GHz control
+strip came to 68.5% in run 30, over the floorplan check's bound. ``r14/r14.mk``
 makes release 1.3's targets for the grades ``r14`` and ``1g6-r14``
 (``build/r14``, ``build/1g6_r14``), such as ``route-top-r14`` or
 ``em-tile-1g6-r14``, and adds:

@@ -13,7 +13,7 @@ Release 1.4 lays out both grades again from release 1.3's sources to close
 release 1.3.1's EM misses, with the outlines, signal pins, modes, power
 window and ceilings, EM limit and feeds of release 1.3 (section Release 1.4
 of *Catamarca-WGA plan*), and mends two faults of release 1.1's RTL. It is
-built and signed off (run 29, sources of commit a742b87) but not released,
+built and signed off (run 30, sources of commit ea4e514) but not released,
 and release 1.3.1 stays the latest.
 
 What changed:
@@ -45,6 +45,13 @@ What changed:
 - Over the control strip the top's M7 straps stand a fifth closer than
   over the tiles (``r14/grid.patch``), since they carry the strip's whole
   current up to M8 (run 29).
+- Every clock cell whose own estimate is more than half the budget takes
+  a stack, whatever its span's estimate, since the data cells' estimates
+  can be several times low; a strap stack stands at its cell's centre; and
+  each grid M4 to M5 via under a shunt has two rows of cuts (run 30).
+- The 1.4 GHz top repairs hold with a margin of 10 ps, as the 1.6 GHz
+  top does (``r14/grade_1g4/hold.patch``), which keeps its control strip
+  within the floorplan check (run 30).
 - With LANES below 4, each lane takes its logit from its own beat and is
   vocabulary row B + LANES*r + l, as *Catamarca-WGA ports and registers*
   states; the label compares stay inside the match vector, and a tile's
@@ -58,16 +65,16 @@ What changed:
   and its short_chunks case holds a final record that is held and then
   cut (run 27).
 
-Run 29 gave SIGNOFF PASS at all four levels and every own check passing but
-the tops' EM; the drops at the ceilings are 0.098% and 0.106% at the
-tiles' landings and 0.831% and 0.933% at the bumps. On EM, against release
-1.3.1 under the same analysis, both tiles pass (1.69 and 1.70
+Run 30 gave SIGNOFF PASS at all four levels and every own check passing but
+the tops' EM; the drops at the ceilings are 0.061% and 0.077% at the
+tiles' landings and 0.787% and 0.890% at the bumps. On EM, against release
+1.3.1 under the same analysis, both tiles pass (1.32 and 1.34
 MA/cm\ :sup:`2`, from 1.81 and 2.59), the 1.4 GHz top falls from 2.85 to
-2.49 (98 elements over to 12) and the 1.6 GHz top from 3.40 to 2.76 (209
-to 22). Against run 25, the figures that release 1.4 listed before the
-RTL mends, every figure of the 1.6 GHz top is at or below its listed one;
-at 1.4 GHz the worst M2 rail is 2.09 against 2.08, and one V4 array of a
-grid stack reaches 1.88, where none was over before.
+2.45 (98 elements over to 4, all M7 straps near the bumps) and the 1.6 GHz
+top from 3.40 to 2.81 (209 to 12). Against run 25, the figures that
+release 1.4 listed before the RTL mends, every figure of the 1.4 GHz top
+is at or below its listed one, and so is every figure of the 1.6 GHz top
+but one M8 element beside the first bump column, 1.82 against 1.81.
 
 Why it is not released:
 
@@ -76,24 +83,27 @@ Why it is not released:
 Known weaknesses of release 1.4:
 
 - The tops fail the EM limit in the control strip: its M7 straps near the
-  bumps (2.49 and 2.76), its M2 rails (2.09 and 2.29), at 1.4 GHz one V4
-  array of a grid stack under the strip's hottest M7 crossing (1.88) and
-  at 1.6 GHz one M1 rail element (1.90). The M2 element of the 1.4 GHz top
-  lies beside a grid stack next to a BUFx3 of 6.6 uA, too narrow for a
-  stack of its own, whose current the stack script estimates at 0.7 uA
-  from its area.
+  bumps (2.45 and 2.81), and at 1.6 GHz one M8 element beside the first
+  bump column (1.82, above run 25's listed 1.81) and one M2 rail element
+  (1.80). The strip west of that column has no bump, its current runs
+  west on M8 straps of the deck's widest, and the deck's M8.S.8 allows no
+  denser M8 (run 30 gives the designs tried). The M2 element lies beside
+  six inverters of 3 to 6 uA whose currents the stack script estimates at
+  about 1 uA from their area.
 - A cell's stack has its own ten V1 cuts; the grid's own rail stacks keep
   the rail's array under them (run 29 gives the design tried).
-- The 1.4 GHz control strip is filled to 68.0%, at the bound of the
-  floorplan check's 66% within 2 points, and the fill moves with each
-  synthesis of the top, which reads the tile's timing views, and with the
-  strip's M7 straps (run 29).
-- The flat hold is +4.0 and +4.1 ps at FF, and the 1.6 GHz grade's flat
-  setup +23.0 ps.
+- The control strips are filled to 67.3% and 67.6%, within 0.7 points of
+  the floorplan check's 66% within 2 points, and the fill moves with the
+  top's placement and repair, which follow the tile's timing views (runs
+  29 and 30).
+- The flat hold is +6.2 and +10.0 ps at FF, and the 1.6 GHz grade's flat
+  setup +26.4 ps.
 - A cell's current in the layout session comes from the flow's power at
   the slow corner times 1.30 for clock cells and larger registers, and
-  from a density for the rest, calibrated on run 22's 1.6 GHz tile; the EM
-  check, not the script, judges the result.
+  from a density for the rest, calibrated on run 22's 1.6 GHz tile. Data
+  cells draw up to eight times their estimate, so the budget holds only
+  where no large data cell stands; the EM check, not the script, judges
+  the result.
 - The analysis abstract rounds each landing's share to whole pins, which
   leaves a landing within 0.70 to 1.19 times its own current.
 

@@ -6,7 +6,8 @@
 # (r14/bench.patch), via stacks of their own for the cells that draw the
 # most current, each with its own V1 cuts (r14/stacks.patch, with the
 # 1.6 GHz grade's settings in r14/grade_1g6/), and M7 straps half as far
-# apart again over the control strip (r14/grid.patch). The top's bump-fed
+# apart again over the control strip (r14/grid.patch); the 1.4 GHz grade's
+# own patches, in r14/grade_1g4/, come last. The top's bump-fed
 # drop and EM check draw each tile's current at its landings, from the
 # tile's analysis abstract. Every rule
 # is release 1.3's, made for the grades r14 and 1g6-r14 with their own

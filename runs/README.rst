@@ -305,6 +305,17 @@ WNS and hold are at SS and FF after the stage reached.
      - 0
      - 0
      - tile 70.8%, 71.9%; control strip 68.0%, 67.5%
+   * - 30
+     - release 1.4 with stacks for every large clock cell, two V4 rows
+       under the shunts and the 1.4 GHz top's hold margin of 10 ps, four
+       levels
+     - SIGNOFF PASS
+     - 1.4 GHz tile +29.1, top +90.3; 1.6 GHz tile +19.4, top +36.1
+     - 0
+     - +9.7, +9.2; +6.6, +9.6
+     - 0
+     - 0
+     - tile 70.9%, 72.0%; control strip 67.3%, 67.6%
 
 Layout pictures: ``images/wga_tile_routed.png`` and
 ``images/wga_top_routed.png``, both from run 12, drawn by ``make images``,
@@ -323,7 +334,7 @@ run 22 rebuilt unchanged.
 ``images/wga_tile_r14_routed.png``, ``images/wga_top_r14_routed.png``,
 ``images/wga_tile_1g6_r14_routed.png`` and
 ``images/wga_top_1g6_r14_routed.png`` show release 1.4's routed levels,
-drawn by ``make images-r14`` and ``make images-1g6-r14`` from run 29. ``r23/``
+drawn by ``make images-r14`` and ``make images-1g6-r14`` from run 30. ``r23/``
 holds run 23's tables: each landing's current in the tops' runs against the
 tile's own, and the cells behind each failing rail element.
 ``stage_delay.txt`` and ``fanout.txt`` are the hand-over reports of run 12,

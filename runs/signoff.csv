@@ -43,18 +43,18 @@ wga_tile_1g6_r13,timed_endpoints,9942
 wga_tile_1g6_r13,wire_length_um,46677.2
 wga_tile_1g6_r14,bench_chunk_latency_cycles,22
 wga_tile_1g6_r14,bench_record_cycles,4
-wga_tile_1g6_r14,cell_area_um2,1778.66
+wga_tile_1g6_r14,cell_area_um2,1780.58
 wga_tile_1g6_r14,core_area_um2,2496.5
 wga_tile_1g6_r14,die_area_um2,2607.95
 wga_tile_1g6_r14,excepted_endpoints,2387
 wga_tile_1g6_r14,exceptions,3
-wga_tile_1g6_r14,hold_slack_ns,0.007691
+wga_tile_1g6_r14,hold_slack_ns,0.006619
 wga_tile_1g6_r14,period_ns,0.625
-wga_tile_1g6_r14,power_mw,9.08126
-wga_tile_1g6_r14,setup_slack_ns,0.018549
+wga_tile_1g6_r14,power_mw,9.10756
+wga_tile_1g6_r14,setup_slack_ns,0.019367
 wga_tile_1g6_r14,synth_cells,9393
 wga_tile_1g6_r14,timed_endpoints,9942
-wga_tile_1g6_r14,wire_length_um,46351.2
+wga_tile_1g6_r14,wire_length_um,46619.8
 wga_tile_r13,bench_chunk_latency_cycles,22
 wga_tile_r13,bench_record_cycles,4
 wga_tile_r13,cell_area_um2,1753.7
@@ -71,18 +71,18 @@ wga_tile_r13,timed_endpoints,9942
 wga_tile_r13,wire_length_um,44987.9
 wga_tile_r14,bench_chunk_latency_cycles,22
 wga_tile_r14,bench_record_cycles,4
-wga_tile_r14,cell_area_um2,1750.9
+wga_tile_r14,cell_area_um2,1753.17
 wga_tile_r14,core_area_um2,2496.5
 wga_tile_r14,die_area_um2,2607.95
 wga_tile_r14,excepted_endpoints,2387
 wga_tile_r14,exceptions,3
-wga_tile_r14,hold_slack_ns,0.009729
+wga_tile_r14,hold_slack_ns,0.009722
 wga_tile_r14,period_ns,0.714
-wga_tile_r14,power_mw,7.99863
-wga_tile_r14,setup_slack_ns,0.034445
+wga_tile_r14,power_mw,8.01098
+wga_tile_r14,setup_slack_ns,0.029119
 wga_tile_r14,synth_cells,9404
 wga_tile_r14,timed_endpoints,9942
-wga_tile_r14,wire_length_um,45127.1
+wga_tile_r14,wire_length_um,45119.2
 wga_top,bench_chunk_latency_cycles,22
 wga_top,bench_record_cycles,4
 wga_top,cell_area_um2,3792.51
@@ -133,20 +133,20 @@ wga_top_1g6_r13,timed_endpoints,18866
 wga_top_1g6_r13,wire_length_um,160181
 wga_top_1g6_r14,bench_chunk_latency_cycles,22
 wga_top_1g6_r14,bench_record_cycles,4
-wga_top_1g6_r14,cell_area_um2,3812.74
+wga_top_1g6_r14,cell_area_um2,3814.52
 wga_top_1g6_r14,chunk_latency_spread_cycles,0
 wga_top_1g6_r14,core_area_um2,44369.9
 wga_top_1g6_r14,die_area_um2,45285.9
 wga_top_1g6_r14,excepted_endpoints,4387
 wga_top_1g6_r14,exceptions,11
-wga_top_1g6_r14,hold_slack_ns,0.004079
+wga_top_1g6_r14,hold_slack_ns,0.00955
 wga_top_1g6_r14,max_delays_ns,10.625
 wga_top_1g6_r14,period_ns,0.625
-wga_top_1g6_r14,power_mw,134.883
-wga_top_1g6_r14,setup_slack_ns,0.037349
+wga_top_1g6_r14,power_mw,135.545
+wga_top_1g6_r14,setup_slack_ns,0.036099
 wga_top_1g6_r14,synth_cells,20915
 wga_top_1g6_r14,timed_endpoints,18866
-wga_top_1g6_r14,wire_length_um,159705
+wga_top_1g6_r14,wire_length_um,159163
 wga_top_eco,bench_chunk_latency_cycles,22
 wga_top_eco,bench_record_cycles,4
 wga_top_eco,cell_area_um2,3822.5
@@ -181,17 +181,17 @@ wga_top_r13,timed_endpoints,18866
 wga_top_r13,wire_length_um,155947
 wga_top_r14,bench_chunk_latency_cycles,22
 wga_top_r14,bench_record_cycles,4
-wga_top_r14,cell_area_um2,3864.74
+wga_top_r14,cell_area_um2,3807.36
 wga_top_r14,chunk_latency_spread_cycles,0
 wga_top_r14,core_area_um2,44369.9
 wga_top_r14,die_area_um2,45285.9
 wga_top_r14,excepted_endpoints,4387
 wga_top_r14,exceptions,11
-wga_top_r14,hold_slack_ns,0.008028
+wga_top_r14,hold_slack_ns,0.009174
 wga_top_r14,max_delays_ns,10.714
 wga_top_r14,period_ns,0.714
-wga_top_r14,power_mw,118.916
-wga_top_r14,setup_slack_ns,0.093859
+wga_top_r14,power_mw,119.103
+wga_top_r14,setup_slack_ns,0.090303
 wga_top_r14,synth_cells,20584
 wga_top_r14,timed_endpoints,18866
-wga_top_r14,wire_length_um,159685
+wga_top_r14,wire_length_um,159368
